@@ -239,7 +239,7 @@ read as 0 and ignore writes. An access to an address not listed completes with
    * - 0x004
      - ``RANK``
      - RW
-     - ``3*REF_BINS/4``
+     - ``floor(3*REF_BINS/4)``
      - bits 4:0 rank; a write above ``REF_BINS - 1`` stores ``REF_BINS - 1``
    * - 0x008
      - ``OFFSET``
@@ -292,9 +292,14 @@ read as 0 and ignore writes. An access to an address not listed completes with
      - ``32*i + 16``
      - bits 10:0 gain in units of 1/1024; a write above 1024 stores 1024
 
+When an event and a clearing write meet in one cycle, the event wins: a ``STATUS`` bit
+stays set, and a counter cleared in the cycle of an event reads 1 afterwards.
+
 "Held" registers are read by the tracker pass. A write to one of them that reaches the
 core while a pass is running (edges ``t_e + 16`` to the pass's last bank access) waits
-until the pass has ended, and ``pready`` waits with it. Reads are never held. Writes to
+until the pass has ended, and ``pready`` waits with it. A write reaches the core at the
+first ``clk`` edge that sees its synchronized request, two or three ``clk`` edges after the
+``pclk`` edge that launched it. Reads are never held. Writes to
 the other registers take effect at once, and the datapath sees ``RANK``, ``OFFSET``,
 ``FRAMES`` and ``ALERT_LEVEL`` only through the copy taken at gap start.
 
@@ -332,4 +337,6 @@ the same edge. The core is in reset from at most three ``clk`` edges after ``rst
 falls, and works normally from edge 5 after it rises. The APB side is in reset from at
 most three ``pclk`` edges after ``presetn`` falls, and works normally from the fifth
 ``pclk`` edge after it rises. The APB side learns of a core reset through the same
-kind of synchronizer on ``pclk``.
+kind of synchronizer on ``pclk``. A transfer that the core has already taken when
+``rst_n`` falls completes either normally or with ``pslverr``; whatever it wrote is
+cleared by the core reset.

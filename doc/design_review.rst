@@ -1,0 +1,171 @@
+Kandy-SSE design review
+=======================
+
+The plan was reviewed against the Kandy-SSE requirements by working concrete cases
+through it: ordinary operation, limits with errors and mode changes, and the budgets.
+Findings R1 to R10 came from the first review and R11 to R15 from a second review of
+the fixed plan. The plan and the interface description were fixed where a fix is given.
+A test marked "planned" does not exist yet. Bench runs are runs of the top-level
+testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At ``REF_BINS`` 24 group ``g`` needs beats ``g - 4`` to ``g + 4``. An eight-beat
+       buffer writes beat ``g + 4`` over beat ``g - 4``, and a wait for beat ``g + 3``
+       misses bins ``4g + 16`` and ``4g + 17``, so every group reads wrong codes.
+     - high
+     - The wait A and the tail rule follow ``REF_BINS`` (A = 4 at 22 and 24), and the
+       window buffer holds 16 beats. Latency is ``11 + A``. The plan, section Window
+       buffer, shows the margin for every ``REF_BINS``.
+     - planned: project script ``tests/run_ref_bins.sh`` (top at ``REF_BINS`` 12 and 24
+       against the model), and the window-buffer assertion in every bench run
+   * - R2
+     - Mirroring about the frame edge gives bin 0 each of bins 3 to 10 twice with equal
+       codes and indices. The ranks come out 0, 0, 2, 2 and so on, so an odd ``RANK``
+       selects nothing and every frame hits. Bin 3's window holds bin 3 and its guard
+       bins, so a pulse there is never censored.
+     - high
+     - A reference outside the frame takes the bin at the same distance on the other
+       side of the cell under test. Equal codes are ordered by bin index (see R10), and
+       the edge groups take their rank inputs through a mux (see R9).
+     - planned: bench run ``test=edges`` (every rank at bins 0 to 13 and 498 to 511,
+       equal codes, pulses on bins 2 to 5 and 506 to 509)
+   * - R3
+     - One idle cycle between beats 41 and 42 makes group 40 wait a cycle longer
+       (latency 15). With 2% random idle cycles inside frames, about half of all seeds
+       reach 17, which leaves no reserve under the limit of 18.
+     - medium
+     - Frames arrive as 128 back-to-back beats, with idle cycles between frames, where
+       the tail drains on its own. An idle cycle inside a frame is still handled and
+       adds one cycle of latency, as the interface description states.
+     - planned: bench run ``test=workload`` (``latency_cycles`` at most 18) and bench run
+       ``test=idle`` (reports and the stated latency with idle cycles inside frames)
+   * - R4
+     - With nothing dropped, ``bins_per_cycle`` equals the stimulus density. At F = 1
+       with 11 idle cycles it reads 2048/523 = 3.916, below 3.92, although no bin was
+       lost.
+     - medium
+     - The workload puts two idle cycles after each frame and none inside, so the figure
+       is about 3.95 with nothing dropped (2048 bins over 518 cycles at F = 1) and falls
+       only when the design drops bins.
+     - planned: bench run ``test=workload`` (``bins_per_cycle`` at least 3.92,
+       ``dropped_bins`` 0)
+   * - R5
+     - A gap starting 100 cycles after a gap end reads bank addresses in the cycles in
+       which the pass still owns the ports, and a new gap start retakes F while the
+       old pass still uses it. Model, testbench and RTL cannot agree on the outcome.
+     - medium
+     - The pass ends its bank accesses by ``t_e + 150``. A gap start with
+       ``t_s - t_e < 160`` is dropped whole, counted and flagged. The gap and its pass
+       use only the configuration copied at the gap's own start.
+     - planned: bench run ``test=gaps`` (next gap at 160 cycles accepted, at 159, 120 and
+       20 dropped, F changed between gaps)
+   * - R6
+     - ``rst_n`` released during the spacing at edge R. The initialisation pass writes
+       address ``a`` at about ``R + 1 + a`` while a gap starting at ``R + 1`` writes its
+       groups from ``R + 15`` on, so 114 groups need the write ports twice and a bin is
+       lost or a word keeps its power-up contents.
+     - medium
+     - A gap start counts only from edge 140 after ``rst_n`` rises, once the
+       initialisation pass is done. An earlier gap is dropped whole, counted and
+       flagged.
+     - planned: bench run ``test=resets`` (gap start at the first edge after reset, at
+       edge 139 and at edge 140)
+   * - R7
+     - Sign-off's size bar is 1.5 times the locked cell figure, so 150,000 cells would
+       pass against the planned 50,000.
+     - medium
+     - No change. The planned count is an estimate that synthesis settings alone move by
+       half, so the locked figure is a ceiling against a runaway netlist. The size is
+       held by ``REF_BINS``, chosen at the first synthesis to come nearest 50,000 placed
+       cells.
+     - planned: flow run of the first synthesis and placement, runs/ record (placed
+       cells at the chosen ``REF_BINS``)
+   * - R8
+     - The substitute was read as ``(1024 + m) * 2^p``, 1024 times too large. A power of
+       0x123456 (code 0x508D) would add 4,771,840 in place of 4660, and from p = 22 up
+       the value wraps past 32 bits. A model written from the same sentence agrees with
+       the RTL, so the bench alone would not see it.
+     - high
+     - The linear value of code (p, m) is ``(1024 + m) * 2^(p - 10)``. The interface
+       description gives the worked example 0x508D to 0x123400.
+     - planned: bench run ``test=censor`` (report checked against the hand-computed
+       estimate 0x308 and count 4 as well as against the model)
+   * - R9
+     - At ``REF_BINS`` 22 H is 13, so cells 0 to 12 and 499 to 511 need the fold, four
+       groups at each end. With three folded groups, cell 12's reference at position
+       -1 reads a stale slot that still holds the previous frame's last beat, and a
+       pulse there becomes the noise code at the top rank (21).
+     - high
+     - ``ceil(H/4)`` groups at each end are folded (2 at ``REF_BINS`` 12, 3 from 14 to 20,
+       4 at 22 and 24), and A is 2 at 12.
+     - planned: ``tests/run_ref_bins.sh`` at ``REF_BINS`` 12 and 24 with the frame-edge
+       case and a strong pulse in the previous frame's last beat
+   * - R10
+     - Cell 1 at ``REF_BINS`` 16 with bins 4 and 11 equal. Ordering ties by span position
+       puts the folded copy of bin 11 below bin 4, but the only comparator for that pair
+       says bin 4 is smaller, and inverting it breaks every unequal pair. The
+       requirement also puts the lower bin index first.
+     - medium
+     - Equal codes are ordered by bin index, and a folded copy sits directly below its
+       twin. That order is a permutation, meets the requirement and uses only existing
+       comparators. The k-th smallest code does not depend on the tie order, so the
+       model checks the noise code only.
+     - planned: bench run ``test=edges`` (equal codes at bins 4 and 11 around cell 1,
+       every rank)
+   * - R11
+     - A gap flagged for wrong frame counts leaves its sums and hit counts in the banks,
+       and the next gap averages them in with its own.
+     - medium
+     - The pass runs for a flagged gap too. It writes back the old estimate and variance
+       with a zero sum and count, sends no report and leaves the alert alone.
+     - planned: bench run ``test=gaps`` (a gap with wrong frame counts, then a good gap
+       whose report must depend on its own frames only)
+   * - R12
+     - An asynchronously asserted reset that drives synchronous resets directly can
+       reach some flops before an edge and others after it. ``presetn`` falling just
+       before the ``pclk`` edge that launches an APB write resets only part of the
+       transfer.
+     - high
+     - Each reset synchronizer's output passes two more flops without reset before it
+       drives any synchronous reset, so assertion is timed like release. The minimum
+       reset lengths in the plan, section Resets, include these flops.
+     - planned: sign-off run (timing of the reset nets from the retiming flops, and the
+       crossing check), and bench run ``test=resets`` (each reset asserted in every
+       ``pclk`` cycle of a transfer)
+   * - R13
+     - Nothing said when ``radar_alert`` is cleared, so model, testbench and RTL can each
+       choose differently.
+     - medium
+     - The alert stays set until software writes 1 to ``STATUS`` bit 0. A set by the pass
+       wins over a clear in the same cycle.
+     - planned: bench run ``test=alert`` (set by a pass, held through gaps without hits,
+       cleared only by the write)
+   * - R14
+     - ``presetn`` asserted while the core holds a register write. The core performs the
+       write later and acknowledges it, and the next APB access after reset completes on
+       that old acknowledge.
+     - medium
+     - The core discards a held write when its synchronized request falls. After
+       ``presetn`` the APB side starts no request until it has seen the acknowledge low.
+     - planned: bench run ``test=resets`` (``presetn`` during a held write, then a read
+       that must return its own data)
+   * - R15
+     - Sign-off timing extracts the block with the reserved M7 tracks empty, but every
+       own M7 track has a reserved neighbour 0.064 um away that will carry a chip wire.
+       The coupling to those wires is not in any slack.
+     - medium
+     - Proposed: clock nets stay off M7, and setup and hold are repeated at both corners
+       with parasitics from a copy of the layout whose reserved tracks are filled with
+       signal wires, with a crosstalk margin. Planned for the routed block, which is not
+       built yet. The rule stands in the plan, section Timing sign-off.
+     - planned: flow run on the routed block with the reserved tracks filled, runs/
+       record

@@ -1,0 +1,823 @@
+Kandy-SSE plan
+==============
+
+Kandy-SSE keeps a tracked noise estimate for each of the 512 bins of the radio's
+sensing FFT. While the radio is in a transmit gap, the FFT streams four consecutive
+bins a beat from four receive chains. Every bin is turned into a 16-bit log power code,
+compared with an order-statistic noise estimate from its neighbours, censored if it
+looks like a radar pulse, and added into its word in one of four bank macros. When the
+gap ends, a tracker pass turns the sums into new estimates, writes a report for the
+64-bit report stream and raises ``radar_alert`` where a bin had enough hits.
+
+The block is flat (one level, ``kandy_sse``). It runs ``clk`` at 1.0 GHz on ASAP7 and
+holds about 50,000 standard cells (an estimate) and six two-port 128x64 SRAM macros.
+The ports, the registers and every rule that can be seen at them, with its exact cycle,
+are in the interface description. This page derives the sizes and margins behind those
+rules, and the floorplan and clocking. Edges are counted as in the interface
+description: edge t is the rising edge of ``clk`` that samples the event named.
+Figures marked *planned* are not measured yet.
+
+Data path
+---------
+
+A beat carries bins ``4k`` to ``4k+3`` of one chain. The stream input registers it and
+checks frames and gaps. Four power lanes square and add I and Q and form the log code
+(the position of the highest one bit in bits 15:10 and the ten bits below it,
+truncated). The estimator works on a group of four bins a cycle. It keeps the codes
+of recent beats in a window buffer, compares every pair of codes in the group's span,
+counts for every reference how many of its window are smaller, and selects the
+reference whose count equals ``RANK``. The
+censor then compares each bin with its noise code plus ``OFFSET``. A hit replaces the
+bin's power by the linear value of the noise code, so that a pulse does not bias the
+estimate. The accumulator adds the upper 24 bits of the power to the bin's sum with a
+masked read-modify-write. Bin ``b`` lives in bank ``b mod 4`` at address ``b div 4``, so a
+group touches one address in all four banks.
+
+At gap end the tracker pass reads address 0 to 127 of all four banks, one address a
+cycle, updates estimate and variance for four bins a cycle, writes them back with a
+zero sum and count, and writes one report word a cycle into a free report buffer. The
+gap scheduler owns the bank ports and keeps the accumulator, the pass and the
+initialisation pass apart.
+
+.. list-table:: Units and clock branches
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - unit
+     - modules
+     - clock
+   * - stream input, power
+     - ``kandy_stream_in``, ``kandy_power``
+     - ``clk``
+   * - estimator
+     - ``kandy_os_estimator``
+     - gated ``clk``
+   * - censor, accumulator, gap scheduler
+     - ``kandy_censor``, ``kandy_accumulator``, ``kandy_gap_scheduler``
+     - ``clk``
+   * - tracker
+     - ``kandy_tracker``
+     - gated ``clk``
+   * - report path
+     - ``kandy_report``
+     - gated ``clk``, macros on ``clk``
+   * - registers
+     - ``kandy_regs`` on ``clk``, ``kandy_apb_bridge`` on ``pclk``
+     - ``clk``, ``pclk``
+   * - banks
+     - four ``kandy_sram_2p`` (``u_bank0`` to ``u_bank3``)
+     - ``clk``
+
+Sizes set by REF_BINS
+---------------------
+
+``REF_BINS`` is the number of reference bins of one window, even, from 12 to 24, and 16
+as planned. With ``H = REF_BINS/2 + 2`` the references of bin ``b`` sit at distances 3 to
+``H`` on both sides. Group ``g`` holds bins ``4g`` to ``4g+3``, so its four windows reach
+from bin ``4g - H`` to bin ``4g + 3 + H``. That span has ``REF_BINS + 8`` codes and covers
+the beats from ``g - B`` to ``g + A``, where
+
+* ``A = floor((H + 3) / 4)`` beats ahead, the beats the group must wait for,
+* ``B = ceil(H / 4)`` beats behind.
+
+Cells 0 to ``H - 1`` and ``512 - H`` to 511 have references outside the frame, which
+fold to the other side of the cell. They fill ``ceil(H/4)`` edge groups at each end of
+the frame, and these groups take their rank inputs through a mux.
+
+The network compares every pair of the span, ``(REF_BINS + 8)(REF_BINS + 7)/2``
+comparators. Only the pairs that share a window feed a rank count, and synthesis drops
+the others. Each of the four windows needs a rank count for each of its references,
+``4 * REF_BINS`` counts of ``REF_BINS - 1`` comparison results each.
+
+.. list-table:: Estimator size and latency by REF_BINS
+   :header-rows: 1
+
+   * - ``REF_BINS``
+     - H
+     - A
+     - B
+     - edge groups
+     - span codes
+     - comparators
+     - pairs in a window
+     - rank counts (inputs)
+     - latency
+     - reserve to 18
+   * - 12
+     - 8
+     - 2
+     - 2
+     - 2
+     - 20
+     - 190
+     - 129
+     - 48 (11)
+     - 13
+     - 5
+   * - 14
+     - 9
+     - 3
+     - 3
+     - 3
+     - 22
+     - 231
+     - 166
+     - 56 (13)
+     - 14
+     - 4
+   * - 16
+     - 10
+     - 3
+     - 3
+     - 3
+     - 24
+     - 276
+     - 207
+     - 64 (15)
+     - 14
+     - 4
+   * - 18
+     - 11
+     - 3
+     - 3
+     - 3
+     - 26
+     - 325
+     - 252
+     - 72 (17)
+     - 14
+     - 4
+   * - 20
+     - 12
+     - 3
+     - 3
+     - 3
+     - 28
+     - 378
+     - 301
+     - 80 (19)
+     - 14
+     - 4
+   * - 22
+     - 13
+     - 4
+     - 4
+     - 4
+     - 30
+     - 435
+     - 354
+     - 88 (21)
+     - 15
+     - 3
+   * - 24
+     - 14
+     - 4
+     - 4
+     - 4
+     - 32
+     - 496
+     - 411
+     - 96 (23)
+     - 15
+     - 3
+
+For example, at ``REF_BINS`` 16 group 10 (bins 40 to 43) needs bins 30 to 53, which are
+beats 7 to 13. It waits for beat 13, three beats after its own.
+
+The first synthesis sets ``REF_BINS`` within 12 to 24 to come nearest 50,000 placed
+cells (planned: 16). The ID register reports the value built.
+
+Pipeline and latency
+--------------------
+
+Take beat ``g`` sampled at the port at edge 0, with the beats of the frame back to
+back. Group ``g`` can be formed once beat ``g + A`` is in, so its stages count from edge
+``A``.
+
+.. list-table:: Stages of group g
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - edge
+     - stage
+     - module
+   * - 0
+     - beat ``g`` in the input register
+     - ``kandy_stream_in``
+   * - A
+     - beat ``g + A`` in the input register
+     - ``kandy_stream_in``
+   * - A + 1, A + 2
+     - squares, then their sum (32 bits)
+     - ``kandy_power``
+   * - A + 3
+     - log code, written into the window buffer
+     - ``kandy_os_estimator``
+   * - A + 4
+     - comparators
+     - ``kandy_os_estimator``
+   * - A + 5
+     - rank counts, match against ``RANK``
+     - ``kandy_os_estimator``
+   * - A + 6
+     - selected noise codes
+     - ``kandy_os_estimator``
+   * - A + 7
+     - hit test and substitution, group record
+     - ``kandy_censor``
+   * - A + 8
+     - request stage toward the banks
+     - ``kandy_accumulator``
+   * - A + 9
+     - bank read address sampled
+     - ``kandy_accumulator``
+   * - A + 10
+     - sum and count added and registered
+     - ``kandy_accumulator``
+   * - A + 11
+     - bank samples the masked write
+     - ``kandy_accumulator``
+
+The latency from the beat's port edge to its bank write is therefore ``11 + A`` cycles:
+13 at ``REF_BINS`` 12, 14 from 14 to 20 and 15 at 22 and 24. The requirements allow 18,
+and the three to five spare cycles are kept for timing fixes. The workload has no idle
+cycle inside a frame, so its ``latency_cycles`` figure should read exactly ``11 + A``
+(14 as planned). An idle cycle inside a frame adds one cycle to the groups that wait
+across it, as the interface description states.
+
+The last ``A`` groups of a frame have no beat ``g + A``. They run one a cycle right after
+beat 127, at the edges that beat 128 onwards would have had, so a frame's tail drains
+without further input.
+
+An address comes back only once a frame, 128 groups later, and a read-modify-write
+spans three edges (read at ``A + 9``, write at ``A + 11``). The accumulator therefore needs
+no forwarding, and it never reads an address in the cycle it writes that address.
+
+The tightest stage of the accumulator starts at the macro's read data, 218 ps after
+the clock in the kit's typical view. With the 10% derate that sign-off puts on a macro
+that has only a typical view, 240 ps go to the read, and 30 ps to setup uncertainty, so
+about 730 ps remain for the wire across the channel, the 30-bit add, clock skew and the
+flop's setup (an estimate from the typical view). This is why both bank columns face
+the channel (section Floorplan).
+
+Window buffer
+-------------
+
+The window buffer holds the codes of 16 beats (16 slots of four 16-bit codes, 1024
+flops). Beat ``n`` of a frame is written into slot ``n mod 16``. Because 16 divides 128,
+beat ``n`` of every frame uses the same slot, and the fold at a frame edge needs no
+frame offset. A group counter, separate from the input, reads one group a cycle. It
+reads group ``g`` in the cycle after beat ``g + A`` of its frame has been written, or
+after beat 127 for the last ``A`` groups.
+
+**Why no needed beat is overwritten.** Number beats and groups across frames (128 a
+frame). Let ``N`` be the newest beat written and ``G`` the oldest group not yet read.
+
+1. At most one beat is written a cycle, so at most one group becomes ready a cycle,
+   except at beat 127, where ``A + 1`` groups become ready together (``127 - A`` by the
+   normal rule, the last ``A`` by the tail rule).
+2. The counter reads a ready group in every cycle. In the ``A`` cycles after beat 127,
+   the next frame's beats 0 to ``A - 1`` make no group ready (its group 0 waits for
+   beat ``A``), so the tail has drained before the next frame's first group is ready.
+3. Hence ``N - G <= A`` at every write. Idle cycles, inside or between frames, only delay
+   writes and can only make the difference smaller.
+4. Writing beat ``N`` destroys beat ``N - 16``. The oldest beat that an unread group needs
+   is ``G - B >= N - A - B``. Nothing needed is lost while ``A + B <= 15``.
+
+.. list-table:: Window buffer margin
+   :header-rows: 1
+
+   * - ``REF_BINS``
+     - A
+     - B
+     - beats a group needs (A + B + 1)
+     - largest N - G
+     - spare slots (15 - A - B)
+   * - 12
+     - 2
+     - 2
+     - 5
+     - 2
+     - 11
+   * - 14 to 20
+     - 3
+     - 3
+     - 7
+     - 3
+     - 9
+   * - 22, 24
+     - 4
+     - 4
+     - 9
+     - 4
+     - 7
+
+An eight-slot buffer would serve up to ``REF_BINS`` 20 (``A + B = 6``) but fails at 22 and
+24, where a group spans nine beats. A slot count that does not divide 128 fails at the
+first frame boundary. Sixteen is the smallest count that meets both.
+
+The frame boundary at ``REF_BINS`` 16 (A = B = 3) with no idle cycle, counting from the
+cycle W in which beat 127 is written:
+
+.. list-table:: Frame tail, no idle cycle
+   :header-rows: 1
+
+   * - cycle
+     - beat written (slot)
+     - group read
+     - beats it needs
+   * - W
+     - 127 (15)
+     - 123
+     - 120 to 126
+   * - W + 1
+     - next 0 (0)
+     - 124
+     - 121 to 127
+   * - W + 2
+     - next 1 (1)
+     - 125
+     - 122 to 127
+   * - W + 3
+     - next 2 (2)
+     - 126
+     - 123 to 127
+   * - W + 4
+     - next 3 (3)
+     - 127
+     - 124 to 127
+   * - W + 5
+     - next 4 (4)
+     - next 0
+     - next 0 to 3
+
+The next frame's first beats overwrite slots 0 to 3, which hold beats 112 to 115, while
+the tail needs nothing below beat 120. With two idle cycles between the frames, as in
+the workload, the next frame's beats 0 to 3 are written in cycles W + 3 to W + 6, the
+tail drains in the same cycles as above, and the counter waits two cycles before it
+reads the next group 0 in cycle W + 7.
+
+The argument assumes complete frames. In a malformed gap a group can read a stale
+code, which is harmless because the gap is flagged and its pass discards the sums. An
+assertion in the estimator checks, in every simulation, that no beat is overwritten
+while a group of a complete frame still needs it (planned). Simulation at
+``REF_BINS`` 12 and 24 against the model covers the two ends of the range.
+
+Gap timing and the tracker pass
+-------------------------------
+
+Let ``t_e`` be the edge that samples the gap-end beat (beat 127 of the gap's last frame)
+and ``t_s`` the edge that samples the next gap-start beat.
+
+.. list-table:: One gap end to the next gap's first bank access
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - edge
+   * - gap-end beat sampled
+     - ``t_e``
+   * - last accumulator write (group 127 of the last frame)
+     - ``t_e + 11 + A``, at most ``t_e + 15``
+   * - report decision, pass start, read of address 0
+     - ``t_e + 16``
+   * - read of address 127
+     - ``t_e + 143``
+   * - write-back of address 127, last bank access of the pass
+     - at most ``t_e + 150``
+   * - earliest accepted next gap start
+     - ``t_s = t_e + 160``
+   * - next gap's first bank read
+     - ``t_s + 9 + A``, at least ``t_e + 171``
+   * - next gap's first bank write
+     - ``t_s + 11 + A``, at least ``t_e + 173``
+
+**Drain.** The tail rule puts the last group's write at ``t_e + 11 + A``, whatever idle
+cycles came before, because every earlier group was read one cycle after it became
+ready. At ``REF_BINS`` 22 and 24 that is ``t_e + 15``, so ``t_e + 16`` is the first edge
+at which every accumulator write of the gap has completed at every ``REF_BINS``. We
+start the pass at that fixed edge so that the model needs one rule for all sizes.
+
+**Pass.** The pass reads one address of all four banks a cycle, 128 reads from
+``t_e + 16`` to ``t_e + 143``. The address interlock lets it read address ``a`` only after
+the last accumulator write to ``a``, which has already happened by ``t_e + 16`` in every
+gap that the interface allows, so the interlock never delays a pass. The pass pipeline
+from the read of an address to its write-back and its report word is at most 7 cycles
+(planned), which puts the last bank access at ``t_e + 150`` at the latest. A
+write-back falls in the cycle of a later read, which is allowed because the two
+addresses differ.
+
+**Next gap.** A gap start is accepted only when ``t_s - t_e >= 160``. Its first group
+reads the banks at ``t_s + 9 + A`` and writes at ``t_s + 11 + A``, at least
+``t_e + 171`` and ``t_e + 173``. That leaves at least 20 free cycles after the pass, so
+accumulator and pass never meet on a bank port. A gap start with ``t_s - t_e < 160`` is
+dropped whole even where the pass has already ended (from ``t_e + 151`` on), which keeps
+one fixed rule for the model and the testbench.
+
+**Configuration.** The stream input copies ``RANK``, ``OFFSET``, ``FRAMES`` and
+``ALERT_LEVEL`` at an accepted gap start, and the gap and its pass use only that copy.
+Because the next accepted start comes after the pass has ended, the copy never changes
+under a running pass. ``GAIN`` and ``PROCESS_NOISE`` are read by the pass itself, so a
+write to either that reaches the core between ``t_e + 16`` and the pass's last bank
+access is held until the pass has ended.
+
+**Flagged gap.** The pass runs for a flagged gap too. It writes back the old estimate
+and variance with a zero sum and count, sends no report and leaves the alert alone, so
+the sums of a bad gap never reach the next one.
+
+**Reports.** The report decision at ``t_e + 16`` allocates a buffer or drops the report.
+A report starts to stream once its pass has written word 127. A gap at F = 1 is at
+least 512 beats, so report decisions are at least 671 cycles apart, and a report streams
+in 128 cycles while ``m_axis_tready`` is high. The second buffer is therefore needed
+only under backpressure.
+
+**Initialisation.** The banks are not reset. After a core reset the gap scheduler
+writes every word of the four banks (``x`` 0, ``P`` 0xFFF, sum and count 0), one address
+of all four banks a cycle, starting when the core leaves reset at edge 5 after
+``rst_n`` rises. Its last write comes by edge 133 (planned). The stream input accepts a
+gap start from edge 140 on, whose first bank read comes at ``140 + 9 + A``, at least edge
+151.
+
+Bank and report words
+---------------------
+
+.. list-table:: Bank word (bank ``j``, address ``a``, bin ``4a + j``)
+   :header-rows: 1
+   :widths: 15 25 10 50
+
+   * - bits
+     - field
+     - width
+     - written by
+   * - 29:0
+     - sum ``S``
+     - 30
+     - accumulator (masked), pass and initialisation (zero)
+   * - 35:30
+     - hit count ``C``
+     - 6
+     - accumulator (masked), pass and initialisation (zero)
+   * - 51:36
+     - estimate ``x``
+     - 16
+     - pass, initialisation (0)
+   * - 63:52
+     - variance ``P``
+     - 12
+     - pass, initialisation (0xFFF)
+
+The accumulator writes with the mask on bits 35:0, and the pass and the
+initialisation write the whole word. A well-formed gap adds at most 4 chains times 8
+frames, 32 terms of at most ``2^24 - 1`` each, so ``S`` stays below ``2^29`` and ``C`` at
+most 32. Neither can overflow, and the average ``S >> (2 + log2 F)`` fits 24 bits. In a
+malformed gap both may wrap, which is harmless because the flagged pass discards them.
+
+.. list-table:: Report word ``a`` (bins ``4a`` to ``4a + 3``)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - bin
+     - contents
+   * - 15:0
+     - ``4a``
+     - ``x'[15:4]`` in bits 15:4, ``min(C, 15)`` in bits 3:0
+   * - 31:16
+     - ``4a + 1``
+     - as above, 16 bits higher
+   * - 47:32
+     - ``4a + 2``
+     - as above, 32 bits higher
+   * - 63:48
+     - ``4a + 3``
+     - as above, 48 bits higher
+
+Each report buffer holds one report, word ``a`` at address ``a``. The stream sends words
+0 to 127 in order with ``m_axis_tlast`` on word 127.
+
+Clocking
+--------
+
+``clk`` (1.0 ns) and ``pclk`` (10 ns) enter on the north edge and are asynchronous to each
+other. Everything except the APB bridge and its synchronizers runs on ``clk``, the
+register file and the gain table included, so the data path has no static crossing.
+
+Three branches of ``clk`` are gated, each by its own ``kandy_clock_gate`` (an
+``ICGx2_ASAP7_75t_L`` with SE on ``scan_en``):
+
+.. list-table:: Gated branches
+   :header-rows: 1
+   :widths: 35 65
+
+   * - gate instance
+     - branch
+   * - ``u_estimator.u_clock_gate``
+     - window buffer, comparators, rank counts, selection
+   * - ``u_tracker.u_clock_gate``
+     - tracker pass lanes
+   * - ``u_report.u_clock_gate``
+     - report control and stream registers
+
+Each enable is forced on while its unit is in reset, so that the synchronous resets
+behind the gate take effect. The stream input, power lanes, censor, accumulator, gap
+scheduler and registers are on the free-running clock, and so are the clock pins of all
+six macros. The macros' clock pins are balanced with the register tree (planned: the
+tree is built without them and they join it afterwards, so that they are not clocked
+ahead of the flops).
+
+The APB side crosses to ``clk`` by a four-phase handshake. The request goes to ``clk``
+through a two-flop ``kandy_sync`` and the acknowledge back to ``pclk`` through another.
+Address, write data and direction are held stable while the request is high, and the
+read data and error while the acknowledge is high, so they cross without
+synchronizers. Each crossing path is bounded to one ``clk`` period with a maximum delay
+that ignores clock latency, and has no hold check, because the receiving side samples
+the data at least one edge after the synchronized level arrives. ``rst_n`` and
+``presetn`` reach only the asynchronous clear pins of the reset synchronizers.
+
+Clock nets stay off M7 (section M7 reservation).
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 20 44
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - case analysis
+     - use
+   * - ``func``
+     - 1.0 ns
+     - 10 ns
+     - ``scan_en`` = 0
+     - mission mode
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+     - scan shift at 100 MHz
+
+Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops, balanced in length and
+stitched by placement, and chain 15 holds the ``pclk`` flops, so no chain changes clock
+and none needs a lock-up latch. With ``scan_en`` high every gate passes the clock
+through SE. The six flops with an asynchronous clear (two in each reset synchronizer)
+stay out of the chains, because no ASAP7 scan flop has one. No chain ends on the first
+stage of a synchronizer. The kit's scan flop has only QN, so each chain inverts. The
+chain lengths follow from the flop count of the first synthesis (planned: each of
+chains 0 to 14 holds a fifteenth of the ``clk`` flops).
+
+.. list-table:: Port budgets (``func``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay
+     - output delay
+   * - bin stream (west)
+     - 400 ps
+     -
+   * - report stream (east)
+     - 500 ps (``m_axis_tready``)
+     - 500 ps
+   * - ``radar_alert`` (east)
+     -
+     - 550 ps
+   * - APB (north)
+     - 4 ns
+     - 4 ns
+
+The budgets count from the mean clock arrival at the port registers. The bin stream
+inputs go straight into flops, the report stream outputs and ``radar_alert`` come
+straight from flops, and ``m_axis_tready`` passes only a few gates before a flop.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a ``kandy_reset_sync``: two
+flops with an asynchronous clear, then two flops without reset. Only the output of the
+last flop drives synchronous resets. Every other flop in the block has a synchronous
+reset or none.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 25 12 12 51
+
+   * - instance
+     - clock
+     - input
+     - drives
+   * - ``u_core_reset``
+     - ``clk``
+     - ``rst_n``
+     - every synchronous reset of the core
+   * - ``u_apb_reset``
+     - ``pclk``
+     - ``presetn``
+     - the APB bridge
+   * - ``u_core_reset_apb``
+     - ``pclk``
+     - ``rst_n``
+     - the bridge's view of a core reset
+
+The two flops without reset are what make assertion safe. An asynchronous reset that
+drove synchronous resets directly could reach some flops before an edge and others
+after it (for example ``presetn`` falling just before the ``pclk`` edge that launches an
+APB write), and so reset only part of a transfer. Behind the two retiming flops the
+reset is an ordinary timed signal, and every flop of the domain enters and leaves reset
+on the same edge.
+
+Assertion and release in edges of the synchronizer's own clock:
+
+* Assertion: the clear resets the first two flops at once. The first retiming flop
+  sees it at the next edge or, if the clear comes close to that edge, one edge later,
+  so the output rises after edge 2 or 3 after the fall. The domain is in reset from at
+  most three edges after the fall.
+* Release: edge 1 is the first edge at which the first flop captures the high input.
+  The high level moves through the other three flops at edges 2 to 4, and the domain
+  works normally from edge 5.
+
+**Minimum length.** Take ``rst_n`` falling while an APB transfer is in flight, and let
+L be the time that it stays low. The bridge must drop its request before the core
+leaves reset, or the core could perform an access that the bridge has already
+completed with ``pslverr``.
+
+.. list-table:: ``rst_n`` during an APB transfer
+   :header-rows: 1
+   :widths: 65 35
+
+   * - step
+     - time after ``rst_n`` falls
+   * - ``u_core_reset_apb`` output high (three ``pclk`` edges)
+     - at most 30 ns
+   * - bridge drops the request (next ``pclk`` edge)
+     - at most 40 ns
+   * - low request through ``kandy_sync`` on ``clk`` (three edges)
+     - at most 43 ns
+   * - core leaves reset (edge 5 after the rise)
+     - at least L + 4 ns
+
+So L must be at least 39 ns. For ``presetn`` the bridge must itself enter reset, which
+takes at most three ``pclk`` edges (30 ns). The ``clk`` side enters reset within three
+edges, 3 ns in ``func`` and 30 ns in ``shift``. We set 60 ns for each reset, two ``pclk``
+periods above the longest need, and the testbench applies the resets at that length.
+
+The core side of ``presetn`` works as follows. When the synchronized request falls
+before a held write has been performed, the core discards the write. After release the
+bridge starts no request until it has seen the acknowledge low, so a new access never
+completes on the acknowledge of an old one.
+
+After a core reset the initialisation pass runs as described in section Gap timing and
+the tracker pass. What each reset alone and both together do at the ports is in the
+interface description, section Resets.
+
+Floorplan
+---------
+
+Data enter on the west and leave on the east. The estimator's all-to-all network sits
+in the middle, between the input edge and the banks, because the latency limit leaves
+it only three stages and every code fans out to up to 31 comparators. The four banks
+stand in two columns facing a channel that holds the accumulator and tracker lanes, so
+that every read-modify-write stays inside the channel.
+
+.. list-table:: Regions, first guess of 150 by 100 um, from the west
+   :header-rows: 1
+   :widths: 22 78
+
+   * - x (um)
+     - contents
+   * - 0 to 35
+     - input registers, power lanes, log codes
+   * - 35 to 85
+     - estimator, with the window buffer on its centre line and the comparator array
+       around it, censor on its east side
+   * - 85 to 94
+     - bank column A: banks 0 and 1 stacked, mirrored about the y axis so that their
+       pins face east
+   * - 94 to 118
+     - channel: four accumulator lanes, tracker lanes, gap scheduler
+   * - 118 to 127
+     - bank column B: banks 2 and 3 stacked, unmirrored, pins facing west
+   * - 127 to 150
+     - report logic, the two report macros stacked on the east edge with their pins
+       facing west
+   * - north band
+     - APB bridge, register file and gain table, reset synchronizers, clock entry
+
+The floorplan script finds the macros by query and scales these positions with the die
+width. Each macro is the kit's ``fakeregfile_128x64``, 8.36 by 33.6 um, with all pins on
+its west edge on M4 in the unmirrored orientation, so a stacked column is 67.2 um tall.
+The macro's inputs need 50 ps of hold and 50 ps of setup in its only view, the
+typical one, so the channel in front of each pin edge keeps room for hold buffers.
+
+**Die size and utilisation.** The die is a rectangle of 1.5:1 width to height at 46%
+starting utilisation, counting the synthesized standard cells and the six macros
+(1,685 um² together) over the core. The width is rounded up to a multiple of 0.192 um
+and the height to whole rows of 0.27 um. For a first estimate we take the core as the
+whole die. For example, 5,200 um² of standard cells
+(about 0.10 um² a cell at 50,000 cells, an estimate) give
+
+* core area (5,200 + 1,685) / 0.46 = 14,970 um²,
+* width sqrt(1.5 x 14,970) = 149.84 um, rounded up to 781 x 0.192 = 149.952 um,
+* height 149.952 / 1.5 = 99.97 um, rounded to 370 rows = 99.9 um,
+
+which is 1.501:1 and 45.96%. The final width and height are set by the first synthesis
+(not known yet), and the outline is fixed at RTL freeze. The die's origin is at (0, 0),
+and the chip must place the block at an x that is a multiple of 0.192 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 12 16 54 18
+
+   * - edge
+     - layer
+     - ports
+     - count
+   * - west
+     - M4, M6
+     - bin stream
+     - 134
+   * - east
+     - M4, M6
+     - report stream, ``radar_alert``
+     - 68
+   * - north
+     - M5
+     - APB, clocks, resets, scan
+     - 118
+
+The bin stream pins are placed in bit order along the west edge, next to the power
+lanes that take them.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The chip routes its front-end buses north to south across the block on M7. M7 is
+vertical, with a pitch of 0.064 um and its first track at x = 0.016 um from the die's
+origin. The chip takes every third track, and the block keeps the other two.
+
+.. list-table:: M7 tracks, j = 0, 1, 2 and so on
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - track
+     - x (um)
+     - use
+   * - 3j
+     - 0.016 + 0.192 j
+     - reserved for the chip, over the full die height
+   * - 3j + 1
+     - 0.080 + 0.192 j
+     - block
+   * - 3j + 2
+     - 0.144 + 0.192 j
+     - block
+
+At a width of 149.952 um there are 781 reserved tracks and 1,562 of the block's own.
+The rules:
+
+* From the floorplan on, the flow places an M7 routing blockage on each reserved
+  track, 0.032 um wide and centred on it (x = 0.192 j to 0.192 j + 0.032), over the full
+  height. A wire on a neighbouring own track then keeps the layer's minimum spacing of
+  0.032 um to it.
+* The power grid puts M7 shapes only on own tracks, one track wide (0.032 um). The
+  next width the layer allows, 0.160 um, would cover a reserved track.
+* No pin uses M7, and clock nets stay below it.
+* The routed block must leave every reserved track empty, and the abstract shows the
+  reserved tracks free of obstruction.
+* Because the die's width and origin are multiples of 0.192 um, the die holds whole
+  periods of the pattern and lines up with the chip's tracks.
+
+Every own track has a reserved neighbour 0.064 um away, which will carry a chip wire.
+Section Timing sign-off gives the rule that covers that coupling.
+
+Power grid and cells
+~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 and power on M8 and M9. The grid has M1 and M2 rails, M5 and
+M6 straps, narrow M7 straps on own tracks, M8 straps, and M9 straps that carry the
+block's supply pins. Macro grids reach the macros' M4 supply pins. The static drop may
+be at most 3% of the supply on each rail, with 3 mW for each macro. Strap pitches are
+set by the first drop analysis (planned).
+
+LVT is the main flavour and gives the flops and clock buffers. SLVT cells are at most
+35% of all cells.
+
+Timing sign-off
+---------------
+
+The block is flat, so there is no hierarchy to time flat. Sign-off times the whole
+routed layout with extracted parasitics in both modes, setup and hold at the slow and
+the fast corner, with 30 ps of setup and 8 ps of hold uncertainty, 5% derates early and
+late on cells and nets, and 10% on the macros, whose kit view is typical only. Every
+timing exception has a written reason in the constraints.
+
+Sign-off extracts the block alone, with the reserved M7 tracks empty, although in the
+chip every one of them carries a wire 0.064 um from one of ours. For the routed block
+we therefore add a run (planned, not built yet) that
+
+* checks that no clock net uses M7,
+* copies the routed layout, fills every reserved track with a signal wire over the full
+  height, and extracts that copy,
+* repeats setup and hold at both corners in both modes with those parasitics, with a
+  crosstalk margin on setup for the fill wires switching against ours.
+
+The margin is fixed when the run is built, and the run is recorded in runs/.
