@@ -1,0 +1,90 @@
+# Kandy-SSE build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS := 8
+DESIGN_BUILD := $(BUILD)/kandy_sse
+LOGS := $(DESIGN_BUILD)/logs
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+
+export BUILD_DIR := $(DESIGN_BUILD)
+export PYTHON_EXE ?= python3
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/kandy_sse_func.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on make's command line.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
+
+.PHONY: synth floorplan pdn scan place ci-flow check-floorplan early clean-flow
+
+synth: $(DESIGN_BUILD)/1_synth.v
+floorplan: $(DESIGN_BUILD)/2_floorplan.odb
+pdn: $(DESIGN_BUILD)/2_pdn.odb
+scan: $(DESIGN_BUILD)/2_scan.odb
+place: $(DESIGN_BUILD)/3_place.odb
+
+# Each stage depends on a stamp that holds the checksums of its inputs. A stamp is
+# rewritten only when that content changes, so a kept build survives a checkout whose
+# files carry new dates, and a changed script reruns its stage and the ones after it.
+STAMPS := $(DESIGN_BUILD)/stamps
+STAGE_SCRIPTS := flow/setup.tcl $(FUNC_SDC)
+SYNTH_INPUTS := $(RTL) design.json flow/config.mk $(FUNC_SDC)
+SYNTH_SETTINGS := $(DONT_USE)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(STAGE_SCRIPTS)
+PDN_INPUTS := flow/pdn.tcl $(STAGE_SCRIPTS)
+SCAN_INPUTS := flow/scan.tcl $(STAGE_SCRIPTS)
+PLACE_INPUTS := flow/place.tcl flow/picture.py $(STAGE_SCRIPTS)
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); echo '$($(shell echo $* | tr a-z A-Z)_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis through ORFS
+$(DESIGN_BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	mkdir -p $(LOGS)
+	$(TIMED) $(ORFS) clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/kandy_sse/base/synth_stat.txt $(DESIGN_BUILD)/1_synth_stat.txt
+
+# Own stages in OpenROAD
+$(DESIGN_BUILD)/2_floorplan.odb: $(DESIGN_BUILD)/1_synth.v $(STAMPS)/floorplan.sha
+	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(DESIGN_BUILD)/2_pdn.odb: $(DESIGN_BUILD)/2_floorplan.odb $(STAMPS)/pdn.sha
+	$(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+$(DESIGN_BUILD)/2_scan.odb: $(DESIGN_BUILD)/2_pdn.odb $(STAMPS)/scan.sha
+	$(TIMED) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+$(DESIGN_BUILD)/3_place.odb: $(DESIGN_BUILD)/2_scan.odb $(STAMPS)/place.sha
+	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Checks on the floorplan and scan targets, by default on the placed database
+CHECK_ODB ?= $(DESIGN_BUILD)/3_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# CI: the flow through global placement, which stops on an unconstrained endpoint, an
+# SDC name that matches nothing, an illegal macro or an unconnected supply
+ci-flow: $(DESIGN_BUILD)/2_scan.odb
+	PLACE_STOP=global $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_global.log
+	$(MAKE) check-floorplan CHECK_ODB=$(DESIGN_BUILD)/3_global.odb
+
+# Sign-off's constraint and tap checks, by default on the placed database
+EARLY_ODB ?= $(DESIGN_BUILD)/3_place.odb
+early:
+	signoff run signoff/kandy_sse.toml --early $(EARLY_ODB)
+
+clean-flow:
+	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)

@@ -1,0 +1,52 @@
+# Views, constraints and checks shared by the OpenROAD stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set_thread_count 8
+
+# Timing-arc warnings from the kit's own Liberty, and the register file's one typical
+# view, which both corners read
+suppress_message STA 1212
+suppress_message STA 1140
+
+# Slow and fast corners, LVT ahead of SLVT
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# As in synthesis, but repair may resize the scan flops.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# A name in the SDC that matches nothing stops the flow. The flow then frees scan_en,
+# so that repair sees the shift paths too.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc constraints/kandy_sse_func.sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [lsearch -all -inline -glob [split $messages "\n"] {*WARNING STA-*not found*}]
+  if {[llength $unmatched]} {
+    utl::error FLW 101 "the SDC names [llength $unmatched] objects that do not exist"
+  }
+  unset_case_analysis [get_ports scan_en]
+  source $::platform/setRC.tcl
+}
+
+# Every endpoint must have a clock or a bound.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set report [string trim [utl::teeStringEnd]]
+  if {$report ne ""} {
+    utl::error FLW 102 "check_setup is not clean"
+  }
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+}
