@@ -24,13 +24,17 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan early clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts route gds views check-m7 ci-flow check-floorplan early clean-flow
 
 synth: $(DESIGN_BUILD)/1_synth.v
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb
 pdn: $(DESIGN_BUILD)/2_pdn.odb
 scan: $(DESIGN_BUILD)/2_scan.odb
 place: $(DESIGN_BUILD)/3_place.odb
+stitch: $(DESIGN_BUILD)/4_1_stitch.odb
+cts: $(DESIGN_BUILD)/4_cts.odb
+route: $(DESIGN_BUILD)/6_final.odb
+gds: $(DESIGN_BUILD)/6_final.gds
 
 # Each stage depends on a stamp that holds the checksums of its inputs. A stamp is
 # rewritten only when that content changes, so a kept build survives a checkout whose
@@ -43,6 +47,11 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl $(STAGE_SCRIPTS)
 PDN_INPUTS := flow/pdn.tcl $(STAGE_SCRIPTS)
 SCAN_INPUTS := flow/scan.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(STAGE_SCRIPTS)
+STITCH_INPUTS := flow/stitch.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS := flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl $(STAGE_SCRIPTS)
+ROUTE_INPUTS := flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl $(STAGE_SCRIPTS)
+GDS_INPUTS := flow/gds.py
+VIEWS_INPUTS := flow/abstract.tcl flow/views.tcl constraints/kandy_sse_shift.sdc $(STAGE_SCRIPTS)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -69,6 +78,41 @@ $(DESIGN_BUILD)/2_scan.odb: $(DESIGN_BUILD)/2_pdn.odb $(STAMPS)/scan.sha
 
 $(DESIGN_BUILD)/3_place.odb: $(DESIGN_BUILD)/2_scan.odb $(STAMPS)/place.sha
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(DESIGN_BUILD)/4_1_stitch.odb: $(DESIGN_BUILD)/3_place.odb $(STAMPS)/stitch.sha
+	$(TIMED) $(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/4_1_stitch.log
+
+$(DESIGN_BUILD)/4_cts.odb: $(DESIGN_BUILD)/4_1_stitch.odb $(STAMPS)/cts.sha
+	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(DESIGN_BUILD)/6_final.odb: $(DESIGN_BUILD)/4_cts.odb $(STAMPS)/route.sha
+	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(DESIGN_BUILD)/6_final.def: $(DESIGN_BUILD)/6_final.odb ;
+
+$(DESIGN_BUILD)/6_final.gds: $(DESIGN_BUILD)/6_final.def $(STAMPS)/gds.sha
+	$(TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Hand-off views: GDS, abstract, netlist, Liberty and SPEF for each corner, constraints
+VIEWS := $(DESIGN_BUILD)/views
+views: $(VIEWS)/kandy_sse.gds $(VIEWS)/kandy_sse.lef $(VIEWS)/kandy_sse_slow.lib $(VIEWS)/kandy_sse_fast.lib
+	cp constraints/kandy_sse_func.sdc constraints/kandy_sse_shift.sdc $(VIEWS)/
+
+$(VIEWS)/kandy_sse.gds: $(DESIGN_BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/kandy_sse.lef: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/views.sha
+	$(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/6_abstract.log
+
+# Each corner's Liberty is written in a session of its own.
+$(VIEWS)/kandy_sse_%.lib: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/views.sha
+	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
+
+# The reserved M7 tracks stay empty in the routed database, the GDS and the abstract.
+check-m7: $(DESIGN_BUILD)/6_final.gds $(VIEWS)/kandy_sse.lef
+	openroad -python -no_init -exit flow/check_m7.py --odb $(DESIGN_BUILD)/6_final.odb \
+	  --gds $(DESIGN_BUILD)/6_final.gds --lef $(VIEWS)/kandy_sse.lef 2>&1 | tee $(LOGS)/check_m7.log
 
 # Checks on the floorplan and scan targets, by default on the placed database
 CHECK_ODB ?= $(DESIGN_BUILD)/3_place.odb

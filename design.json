@@ -29,9 +29,11 @@
     "files": ["tb/kandy_sram_monitor_pkg.sv", "tb/fakeregfile_128x64.sv", "model/kandy_model_pkg.sv", "tb/kandy_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=censor", "+test=idle", "+test=frames", "+test=errors",
+                 "+test=backpressure", "+test=apb", "+test=reset_core", "+test=reset_apb",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/kandy_model_pkg.sv",

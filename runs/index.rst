@@ -1,0 +1,57 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS 0.63 V 100 C (setup) and FF (hold),
+with 5% OCV, 30 ps setup and 8 ps hold uncertainty, and ideal clocks before the clock tree.
+Cells are placed standard cells without taps, fill and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - REF_BINS
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - r01 (sizing)
+     - f3895e9 RTL
+     - 16
+     - placement
+     - +7.9
+     - 0
+     - -13.6
+     - not routed
+     - not routed
+     - 10,105
+     - 60,151
+   * - r01 (sizing)
+     - f3895e9 RTL
+     - 12, 14
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - see record
+   * - r02
+     - f3895e9
+     - 12
+     - placement
+     - +42.2
+     - 0
+     - -13.7
+     - not routed
+     - not routed
+     - 9,197
+     - 53,186
+
+Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
+chosen size).
