@@ -5,7 +5,8 @@ The plan was reviewed against the Kandy-SSE requirements by working concrete cas
 through it: ordinary operation, limits with errors and mode changes, and the budgets.
 Findings R1 to R10 came from the first review and R11 to R15 from a second review of
 the fixed plan. The plan and the interface description were fixed where a fix is given.
-A test marked "planned" does not exist yet. Bench runs are runs of the top-level
+A test marked "planned" does not exist yet. The results of each run are in the
+README and in runs/. Bench runs are runs of the top-level
 testbench (``+test=NAME``).
 
 .. list-table::
@@ -25,8 +26,8 @@ testbench (``+test=NAME``).
      - The wait A and the tail rule follow ``REF_BINS`` (A = 4 at 22 and 24), and the
        window buffer holds 16 beats. Latency is ``11 + A``. The plan, section Window
        buffer, shows the margin for every ``REF_BINS``.
-     - planned: project script ``tests/run_ref_bins.sh`` (top at ``REF_BINS`` 12 and 24
-       against the model), and the window-buffer assertion in every bench run
+     - project script ``tests/run_ref_bins.sh`` (top at ``REF_BINS`` 12 and 24 against the
+       model), and the window-buffer assertion in the estimator, live in every bench run
    * - R2
      - Mirroring about the frame edge gives bin 0 each of bins 3 to 10 twice with equal
        codes and indices. The ranks come out 0, 0, 2, 2 and so on, so an odd ``RANK``
@@ -36,7 +37,7 @@ testbench (``+test=NAME``).
      - A reference outside the frame takes the bin at the same distance on the other
        side of the cell under test. Equal codes are ordered by bin index (see R10), and
        the edge groups take their rank inputs through a mux (see R9).
-     - planned: bench run ``test=edges`` (every rank at bins 0 to 13 and 498 to 511,
+     - bench run ``test=edges`` (every rank at bins 0 to 13 and 498 to 511,
        equal codes, pulses on bins 2 to 5 and 506 to 509)
    * - R3
      - One idle cycle between beats 41 and 42 makes group 40 wait a cycle longer
@@ -46,7 +47,7 @@ testbench (``+test=NAME``).
      - Frames arrive as 128 back-to-back beats, with idle cycles between frames, where
        the tail drains on its own. An idle cycle inside a frame is still handled and
        adds one cycle of latency, as the interface description states.
-     - planned: bench run ``test=workload`` (``latency_cycles`` at most 18) and bench run
+     - bench run ``test=workload`` (``latency_cycles`` at most 18) and bench run
        ``test=idle`` (reports and the stated latency with idle cycles inside frames)
    * - R4
      - With nothing dropped, ``bins_per_cycle`` equals the stimulus density. At F = 1
@@ -56,7 +57,7 @@ testbench (``+test=NAME``).
      - The workload puts two idle cycles after each frame and none inside, so the figure
        is about 3.95 with nothing dropped (2048 bins over 518 cycles at F = 1) and falls
        only when the design drops bins.
-     - planned: bench run ``test=workload`` (``bins_per_cycle`` at least 3.92,
+     - bench run ``test=workload`` (``bins_per_cycle`` at least 3.92,
        ``dropped_bins`` 0)
    * - R5
      - A gap starting 100 cycles after a gap end reads bank addresses in the cycles in
@@ -66,8 +67,8 @@ testbench (``+test=NAME``).
      - The pass ends its bank accesses by ``t_e + 150``. A gap start with
        ``t_s - t_e < 160`` is dropped whole, counted and flagged. The gap and its pass
        use only the configuration copied at the gap's own start.
-     - planned: bench run ``test=gaps`` (next gap at 160 cycles accepted, at 159, 120 and
-       20 dropped, F changed between gaps)
+     - bench runs ``test=errors`` (next gap at 160 cycles accepted, at 159, 120 and 20
+       dropped) and ``test=frames`` (F changed between gaps)
    * - R6
      - ``rst_n`` released during the spacing at edge R. The initialisation pass writes
        address ``a`` at about ``R + 1 + a`` while a gap starting at ``R + 1`` writes its
@@ -77,8 +78,8 @@ testbench (``+test=NAME``).
      - A gap start counts only from edge 140 after ``rst_n`` rises, once the
        initialisation pass is done. An earlier gap is dropped whole, counted and
        flagged.
-     - planned: bench run ``test=resets`` (gap start at the first edge after reset, at
-       edge 139 and at edge 140)
+     - bench run ``test=reset_core`` (gap start at edge 139, dropped, and at edge 140,
+       accepted)
    * - R7
      - Sign-off's size bar is 1.5 times the locked cell figure, so 150,000 cells would
        pass against the planned 50,000.
@@ -87,8 +88,7 @@ testbench (``+test=NAME``).
        half, so the locked figure is a ceiling against a runaway netlist. The size is
        held by ``REF_BINS``, chosen at the first synthesis to come nearest 50,000 placed
        cells.
-     - planned: flow run of the first synthesis and placement, runs/ record (placed
-       cells at the chosen ``REF_BINS``)
+     - runs/ record r01 (53,186 placed cells at ``REF_BINS`` 12, the nearest of 12 to 24)
    * - R8
      - The substitute was read as ``(1024 + m) * 2^p``, 1024 times too large. A power of
        0x123456 (code 0x508D) would add 4,771,840 in place of 4660, and from p = 22 up
@@ -97,7 +97,7 @@ testbench (``+test=NAME``).
      - high
      - The linear value of code (p, m) is ``(1024 + m) * 2^(p - 10)``. The interface
        description gives the worked example 0x508D to 0x123400.
-     - planned: bench run ``test=censor`` (report checked against the hand-computed
+     - bench run ``test=censor`` (report checked against the hand-computed
        estimate 0x308 and count 4 as well as against the model)
    * - R9
      - At ``REF_BINS`` 22 H is 13, so cells 0 to 12 and 499 to 511 need the fold, four
@@ -107,7 +107,7 @@ testbench (``+test=NAME``).
      - high
      - ``ceil(H/4)`` groups at each end are folded (2 at ``REF_BINS`` 12, 3 from 14 to 20,
        4 at 22 and 24), and A is 2 at 12.
-     - planned: ``tests/run_ref_bins.sh`` at ``REF_BINS`` 12 and 24 with the frame-edge
+     - project script ``tests/run_ref_bins.sh`` at ``REF_BINS`` 12 and 24 with the frame-edge
        case and a strong pulse in the previous frame's last beat
    * - R10
      - Cell 1 at ``REF_BINS`` 16 with bins 4 and 11 equal. Ordering ties by span position
@@ -119,7 +119,7 @@ testbench (``+test=NAME``).
        twin. That order is a permutation, meets the requirement and uses only existing
        comparators. The k-th smallest code does not depend on the tie order, so the
        model checks the noise code only.
-     - planned: bench run ``test=edges`` (equal codes at bins 4 and 11 around cell 1,
+     - bench run ``test=edges`` (equal codes at bins 4 and 11 around cell 1,
        every rank)
    * - R11
      - A gap flagged for wrong frame counts leaves its sums and hit counts in the banks,
@@ -127,8 +127,8 @@ testbench (``+test=NAME``).
      - medium
      - The pass runs for a flagged gap too. It writes back the old estimate and variance
        with a zero sum and count, sends no report and leaves the alert alone.
-     - planned: bench run ``test=gaps`` (a gap with wrong frame counts, then a good gap
-       whose report must depend on its own frames only)
+     - bench run ``test=errors`` (a gap with wrong frame counts, then a good gap whose
+       report must depend on its own frames only)
    * - R12
      - An asynchronously asserted reset that drives synchronous resets directly can
        reach some flops before an edge and others after it. ``presetn`` falling just
@@ -138,17 +138,18 @@ testbench (``+test=NAME``).
      - Each reset synchronizer's output passes two more flops without reset before it
        drives any synchronous reset, so assertion is timed like release. The minimum
        reset lengths in the plan, section Resets, include these flops.
-     - planned: sign-off run (timing of the reset nets from the retiming flops, and the
-       crossing check), and bench run ``test=resets`` (each reset asserted in every
-       ``pclk`` cycle of a transfer)
+     - bench runs ``test=reset_core`` and ``test=reset_apb`` (each reset asserted in every
+       ``pclk`` cycle of a transfer); the reset nets from the retiming flops are timed
+       as synchronous paths in every flow run. RTL simulation resets every flop on one
+       edge and cannot show the fault itself.
    * - R13
      - Nothing said when ``radar_alert`` is cleared, so model, testbench and RTL can each
        choose differently.
      - medium
      - The alert stays set until software writes 1 to ``STATUS`` bit 0. A set by the pass
        wins over a clear in the same cycle.
-     - planned: bench run ``test=alert`` (set by a pass, held through gaps without hits,
-       cleared only by the write)
+     - bench run ``test=frames`` (set by a pass, held through gaps without hits, cleared
+       only by the write)
    * - R14
      - ``presetn`` asserted while the core holds a register write. The core performs the
        write later and acknowledges it, and the next APB access after reset completes on
@@ -156,8 +157,8 @@ testbench (``+test=NAME``).
      - medium
      - The core discards a held write when its synchronized request falls. After
        ``presetn`` the APB side starts no request until it has seen the acknowledge low.
-     - planned: bench run ``test=resets`` (``presetn`` during a held write, then a read
-       that must return its own data)
+     - bench run ``test=reset_apb`` (``presetn`` during a held write, then a read that
+       must return its own data)
    * - R15
      - Sign-off timing extracts the block with the reserved M7 tracks empty, but every
        own M7 track has a reserved neighbour 0.064 um away that will carry a chip wire.
@@ -165,7 +166,6 @@ testbench (``+test=NAME``).
      - medium
      - Proposed: clock nets stay off M7, and setup and hold are repeated at both corners
        with parasitics from a copy of the layout whose reserved tracks are filled with
-       signal wires, with a crosstalk margin. Planned for the routed block, which is not
-       built yet. The rule stands in the plan, section Timing sign-off.
+       signal wires, with a crosstalk margin. Open: planned for the routed block. The rule stands in the plan, section Timing sign-off.
      - planned: flow run on the routed block with the reserved tracks filled, runs/
        record

@@ -207,7 +207,8 @@ A report buffer is occupied from the decision edge that allocates it until the e
 samples the handshake of its last word (``m_axis_tvalid``, ``m_axis_tready`` and
 ``m_axis_tlast`` high). A buffer freed at an edge before ``t_e + 16`` is free for the
 decision. Reports leave in the order of their gaps. A report starts streaming once its
-pass has written all 128 words.
+pass has written all 128 words. When the stream is idle and ``m_axis_tready`` has been
+high since the gap end, the first word of the report is taken at edge ``t_e + 151``.
 
 The pass makes all its bank accesses between edges ``t_e + 16`` and ``t_e + 150``. The
 latency of a bin, from the edge that samples its beat to the edge at which its bank

@@ -1,8 +1,6 @@
 // Behavioural model of the kit's 128x64 two-port register file
 
-module fakeregfile_128x64
-  import kandy_sram_monitor_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
   input  logic [6:0]  raddr_in,
@@ -13,6 +11,8 @@ module fakeregfile_128x64
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import kandy_sram_monitor_pkg::*;
 
   logic [63:0] memory [128];
   int instance_id;

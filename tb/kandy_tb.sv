@@ -7,6 +7,8 @@ module kandy_tb;
   localparam real RESET_NS = 60.0;
   localparam logic [63:0] ACCUMULATOR_MASK = 64'h0000_000F_FFFF_FFFF;
   localparam int BEAT_RING = 64;
+  localparam longint PASS_LAST_EDGE = 150;
+  localparam longint FIRST_WORD_EDGE = 151;
 
   // Clocks and resets
   real clk_period = 1.0;
@@ -43,6 +45,55 @@ module kandy_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+
+  // Driver requests
+  // The class tasks write these, and module processes copy them to the DUT
+  // inputs. Verilator does not see a write made inside a class task as a driver
+  // of the variable, so combinational logic behind it could be updated one clk
+  // edge late. The event control sits inside each process because Verilator
+  // turns always @(x) y = x into combinational logic with the same fault.
+  logic drive_rst_n = 1'b0;
+  logic drive_presetn = 1'b0;
+  logic drive_s_axis_tvalid = 1'b0;
+  logic [127:0] drive_s_axis_tdata = '0;
+  logic [4:0] drive_s_axis_tuser = '0;
+  logic drive_m_axis_tready = 1'b1;
+  logic [11:0] drive_paddr = '0;
+  logic drive_psel = 1'b0;
+  logic drive_penable = 1'b0;
+  logic drive_pwrite = 1'b0;
+  logic [31:0] drive_pwdata = '0;
+
+  always begin
+    @(drive_rst_n);
+    rst_n = drive_rst_n;
+  end
+
+  always begin
+    @(drive_presetn);
+    presetn = drive_presetn;
+  end
+
+  always begin
+    @(drive_s_axis_tvalid or drive_s_axis_tdata or drive_s_axis_tuser);
+    s_axis_tvalid = drive_s_axis_tvalid;
+    s_axis_tdata = drive_s_axis_tdata;
+    s_axis_tuser = drive_s_axis_tuser;
+  end
+
+  always begin
+    @(drive_m_axis_tready);
+    m_axis_tready = drive_m_axis_tready;
+  end
+
+  always begin
+    @(drive_paddr or drive_psel or drive_penable or drive_pwrite or drive_pwdata);
+    paddr = drive_paddr;
+    psel = drive_psel;
+    penable = drive_penable;
+    pwrite = drive_pwrite;
+    pwdata = drive_pwdata;
+  end
 
   kandy_sse dut (
     .clk(clk),
@@ -166,6 +217,7 @@ module kandy_tb;
   longint core_high_edges = 0;
   longint core_rise_edge = 0;
   int report_word_index = 0;
+  longint ready_low_edge = 0;
   int reports_received = 0;
   logic [63:0] received_report [WORDS];
   bit previous_valid = 1'b0;
@@ -233,6 +285,19 @@ module kandy_tb;
     fail($sformatf("bank write at address %0d for no accepted beat", address));
   endfunction
 
+  // Whole-word writes come from the initialisation pass, before a gap start can
+  // count, or from a pass, which makes its accesses from edge t_e + 16 to t_e + 150
+  function automatic void check_whole_write(real time_ns, int address);
+    longint edge_number;
+    longint after_gap_end;
+    edge_number = model.edge_count - longint'(($realtime - time_ns) / clk_period);
+    if (edge_number < FIRST_GAP_EDGE) return;
+    after_gap_end = edge_number - model.last_gap_end;
+    if (!model.have_accepted || after_gap_end < DECISION_DELAY || after_gap_end > PASS_LAST_EDGE)
+      fail($sformatf("whole-word write at address %0d at edge %0d after rst_n, %0d edges after gap end",
+                     address, edge_number, after_gap_end));
+  endfunction
+
   function automatic void drain_writes();
     while (kandy_sram_monitor_pkg::write_time.size() > 0
            && kandy_sram_monitor_pkg::write_time[0] < $realtime - 0.01 * clk_period) begin
@@ -243,6 +308,8 @@ module kandy_tb;
         else if (kandy_sram_monitor_pkg::write_time[0] > write_window_end)
           fail($sformatf("bank write at address %0d outside an accepted gap",
                          kandy_sram_monitor_pkg::write_address[0]));
+      end else if (model_live && kandy_sram_monitor_pkg::write_mask[0] == '1) begin
+        check_whole_write(kandy_sram_monitor_pkg::write_time[0], kandy_sram_monitor_pkg::write_address[0]);
       end
       kandy_sram_monitor_pkg::pop_write();
     end
@@ -286,6 +353,12 @@ module kandy_tb;
       if (core_low_edges >= 4 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during core reset");
       if (core_low_edges >= 4 && radar_alert !== 1'b0) fail("radar_alert high during core reset");
     end else if (model_live) begin
+      // With the stream idle, the first word of a report is taken at edge t_e + 151.
+      if (taken && report_word_index == 0 && model.have_accepted
+          && model.report_words.size() == WORDS && ready_low_edge < model.last_gap_end
+          && model.edge_count - model.last_gap_end != FIRST_WORD_EDGE)
+        fail($sformatf("first report word taken %0d edges after gap end, expected %0d",
+                       model.edge_count - model.last_gap_end, FIRST_WORD_EDGE));
       if (taken) begin
         if (model.report_words.size() == 0) begin
           fail($sformatf("report word %h with no report expected", m_axis_tdata));
@@ -309,6 +382,7 @@ module kandy_tb;
         fail("report word changed or withdrawn while m_axis_tready was low");
     end
     if (rst_n && $isunknown({m_axis_tvalid, m_axis_tlast, radar_alert})) fail("report stream or alert unknown");
+    if (m_axis_tready !== 1'b1) ready_low_edge = model == null ? 0 : model.edge_count;
     previous_valid = (m_axis_tvalid === 1'b1);
     previous_ready = (m_axis_tready === 1'b1);
     previous_data = m_axis_tdata;
@@ -373,6 +447,7 @@ module kandy_tb;
   localparam int KIND_CENSOR = 2;
   localparam int KIND_QUIET = 3;
   localparam int KIND_MARKED = 4;
+  localparam int KIND_RAMP = 5;
 
   // Driver and test tasks sit in a class so that Verilator compiles each of
   // them once. Module tasks would be inlined at every call.
@@ -401,18 +476,18 @@ module kandy_tb;
       completed = 1'b0;
       error = 1'b0;
       read_data = '0;
-      psel = 1'b1;
-      penable = 1'b0;
-      pwrite = write;
-      paddr = address;
-      pwdata = data;
+      drive_psel = 1'b1;
+      drive_penable = 1'b0;
+      drive_pwrite = write;
+      drive_paddr = address;
+      drive_pwdata = data;
       @(posedge pclk);
       #(0.1 * pclk_period);
       if (!presetn) begin
-        psel = 1'b0;
+        drive_psel = 1'b0;
         return;
       end
-      penable = 1'b1;
+      drive_penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk);
@@ -430,9 +505,9 @@ module kandy_tb;
         end
       end
       #(0.1 * pclk_period);
-      psel = 1'b0;
-      penable = 1'b0;
-      pwrite = 1'b0;
+      drive_psel = 1'b0;
+      drive_penable = 1'b0;
+      drive_pwrite = 1'b0;
     endtask
 
     task automatic apb_acquire();
@@ -517,18 +592,18 @@ module kandy_tb;
     task automatic core_reset();
       @(posedge clk);
       #(0.3 * clk_period);
-      rst_n = 1'b0;
+      drive_rst_n = 1'b0;
       #(RESET_NS);
-      rst_n = 1'b1;
+      drive_rst_n = 1'b1;
       core_rise_edge = posedge_count + 1;
     endtask
 
     task automatic apb_reset();
       @(posedge pclk);
       #(0.31 * pclk_period);
-      presetn = 1'b0;
+      drive_presetn = 1'b0;
       #(RESET_NS);
-      presetn = 1'b1;
+      drive_presetn = 1'b1;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -552,16 +627,16 @@ module kandy_tb;
     endtask
 
     task automatic drive_idle();
-      s_axis_tvalid = 1'b0;
-      s_axis_tuser = '0;
-      s_axis_tdata = {4{next_random()}};
+      drive_s_axis_tvalid = 1'b0;
+      drive_s_axis_tuser = '0;
+      drive_s_axis_tdata = {4{next_random()}};
       wait_clk(1);
     endtask
 
     task automatic drive_beat(logic [127:0] data, logic [4:0] user);
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = data;
-      s_axis_tuser = user;
+      drive_s_axis_tvalid = 1'b1;
+      drive_s_axis_tdata = data;
+      drive_s_axis_tuser = user;
       wait_clk(1);
     endtask
 
@@ -590,6 +665,7 @@ module kandy_tb;
     int censor_bin = 201;
     int idle_inside_percent = 0;
     int strong_last_beat = 0;
+    int unsigned ramp_seed = 1;
 
     function automatic logic [31:0] sample(int in_phase, int quadrature);
       if (in_phase > 32767) in_phase = 32767;
@@ -654,11 +730,33 @@ module kandy_tb;
       for (int b = 0; b < BINS; b++) frame_data[b] = noise_sample(level);
     endfunction
 
+    // Power falls by a quarter octave per bin over the 32 bins next to each frame
+    // edge, so a cell near an edge sits above every folded reference in its
+    // window. The middle is noise. Every frame of a gap is the same, so a hit
+    // cell shows its noise code in the sum.
+    function automatic void make_ramp_frame();
+      int unsigned state;
+      int distance;
+      int amplitude;
+      state = ramp_seed;
+      for (int b = 0; b < BINS; b++) begin
+        distance = (b < BINS - 1 - b) ? b : BINS - 1 - b;
+        state = state * 32'd1664525 + 32'd1013904223;
+        if (distance < 32) begin
+          amplitude = int'(23170.0 * (2.0 ** (-real'(distance) / 8.0)));
+          frame_data[b] = sample(amplitude, -amplitude);
+        end else begin
+          frame_data[b] = sample(300 + int'(state[31:20] % 2700), 300 + int'(state[19:8] % 2700));
+        end
+      end
+    endfunction
+
     function automatic void make_frame();
       case (frame_kind)
         KIND_EDGES: make_edge_frame();
         KIND_CENSOR: make_censor_frame();
         KIND_QUIET: make_quiet_frame();
+        KIND_RAMP: make_ramp_frame();
         KIND_MARKED: begin
           make_quiet_frame();
           frame_data[marked_bin] = sample(30000, -30000);
@@ -687,14 +785,14 @@ module kandy_tb;
           if (frame_kind == KIND_EDGES) strong_last_beat = 1 - strong_last_beat;
           send_frame(order[c], f == 0 && c == 0, f == frames_per_chain - 1 && c == 3);
           if (stream_abort) begin
-            s_axis_tvalid = 1'b0;
+            drive_s_axis_tvalid = 1'b0;
             return;
           end
           beats_offered += WORDS;
           if (!(f == frames_per_chain - 1 && c == 3)) repeat (idle_between) drive_idle();
         end
       end
-      s_axis_tvalid = 1'b0;
+      drive_s_axis_tvalid = 1'b0;
     endtask
 
     // Next gap start sampled exactly spacing edges after the previous gap end
@@ -732,7 +830,7 @@ module kandy_tb;
     endtask
 
     task automatic set_tready(bit value);
-      m_axis_tready = value;
+      drive_m_axis_tready = value;
     endtask
 
     // Random backpressure with long stretches
@@ -741,16 +839,16 @@ module kandy_tb;
     task automatic backpressure();
       wait_clk(1);
       while (backpressure_on) begin
-        m_axis_tready = 1'b0;
+        drive_m_axis_tready = 1'b0;
         wait_clk(random_range(1, 3) == 1 ? random_range(100, 700) : random_range(1, 20));
-        m_axis_tready = 1'b1;
+        drive_m_axis_tready = 1'b1;
         wait_clk(random_range(1, 200));
         for (int i = 0; i < 40; i++) begin
-          m_axis_tready = 1'(random_range(0, 1));
+          drive_m_axis_tready = 1'(random_range(0, 1));
           wait_clk(1);
         end
       end
-      m_axis_tready = 1'b1;
+      drive_m_axis_tready = 1'b1;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -762,9 +860,9 @@ module kandy_tb;
       bit error;
       bit completed;
       #(RESET_NS + 3.3);
-      presetn = 1'b1;
+      drive_presetn = 1'b1;
       #(7.1);
-      rst_n = 1'b1;
+      drive_rst_n = 1'b1;
       wait_pclk(6);
       apb_transfer(1'b0, ADDR_ID, 32'h0, id, error, completed);
       if (!completed || error || id[31:8] !== 24'h4B5301)
@@ -829,6 +927,20 @@ module kandy_tb;
         stream_sync();
         if (i == 0) send_gap(1, 0);
         else gap_after(1, GAP_SPACING, (i % 2) * 2);
+      end
+      drain();
+      check_status_and_counters();
+
+      // Every rank against the edge ramp. With OFFSET 0 and unit gain the report
+      // carries the noise code of each hit cell, folded references included.
+      for (int i = 0; i < 32; i++) reg_write(ADDR_GAIN + 12'(4 * i), 32'd1024);
+      reg_write(ADDR_OFFSET, 32'h0);
+      frame_kind = KIND_RAMP;
+      for (int r = 0; r < ref_bins; r++) begin
+        reg_write(ADDR_RANK, 32'(r));
+        ramp_seed = next_random();
+        stream_sync();
+        gap_after(1, GAP_SPACING, (r % 2) * 2);
       end
       drain();
       check_status_and_counters();
@@ -912,6 +1024,9 @@ module kandy_tb;
             reg_write(ADDR_ALERT_LEVEL, 32'(random_range(20, 40)));
           end
         join_none
+
+        // At F = 8 a marked bin is hit 32 times, so its count saturates in the report
+        frame_kind = (frames_log2[g] == 3) ? KIND_MARKED : KIND_NOISE;
         if (g == 0) send_gap(1 << frames_log2[g], 2);
         else gap_after(1 << frames_log2[g], GAP_SPACING, 2);
       end
@@ -1389,11 +1504,11 @@ module kandy_tb;
         begin
           repeat (k) @(posedge pclk);
           #(0.31 * pclk_period);
-          if (apb_side) presetn = 1'b0;
-          else rst_n = 1'b0;
+          if (apb_side) drive_presetn = 1'b0;
+          else drive_rst_n = 1'b0;
           #(RESET_NS);
-          if (apb_side) presetn = 1'b1;
-          else rst_n = 1'b1;
+          if (apb_side) drive_presetn = 1'b1;
+          else drive_rst_n = 1'b1;
           if (!apb_side) core_rise_edge = posedge_count + 1;
           pulse_done = 1'b1;
         end

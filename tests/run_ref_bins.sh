@@ -31,7 +31,8 @@ for value in $values; do
     if [ "$file" = rtl/kandy_sse.sv ]; then files="$files $dir/kandy_sse.sv"; else files="$files $file"; fi
   done
 
-  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+       --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
        --top-module kandy_tb --Mdir "$dir/obj" $files tb/cells/ICGx2_ASAP7_75t_L.v $bench \
        > "$dir/build.log" 2>&1; then
     grep -E "%Error" "$dir/build.log" | head -10
