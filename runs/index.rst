@@ -54,4 +54,4 @@ Cells are placed standard cells without taps, fill and macros.
      - 53,186
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
-chosen size).
+chosen size), ``r03_bench.rst`` (testbench, mutants and coverage).

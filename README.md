@@ -12,23 +12,29 @@ standard cells and six 128x64 register-file macros.
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and places at 1.0 GHz with
-ideal clocks; the clock tree, routing, GDS and the full sign-off run are open.
+The block is **not signed off**. The RTL is complete at full size, passes its testbench
+against the reference model with mutants and coverage, and places at 1.0 GHz with ideal
+clocks. The clock tree, routing, GDS and the full sign-off run are open.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +42.2 ps after placement, ideal clocks | r02 |
-| hold at FF | 8 ps uncertainty | -13.7 ps before the clock tree (open) | r02 |
-| APB clock | 100 MHz, asynchronous | constrained; not yet timed after routing | r02 |
-| standard cells | about 50,000 | 53,186 placed at REF_BINS 12 | r01, r02 |
-| outline | 1.5:1 at 46% starting utilization | set by the floorplan stage (46.1% in r02) | r02 |
-| SLVT share | at most 35% of cells | 7.4% placed (REF_BINS 16, r01) | r01 |
-| latency, bin input to bank write | at most 18 cycles | 13 by design (11 + A, A = 2) | testbench (open) |
-| throughput | 3.92 bins a cycle, none dropped | testbench workload (open) | |
+| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +42.2 ps after placement, ideal clocks | run r02 |
+| hold at FF | 8 ps uncertainty | -13.7 ps before the clock tree (open) | run r02 |
+| APB clock | 100 MHz, asynchronous | constrained and placed; routed timing open | run r02 |
+| standard cells | about 50,000 | 53,186 placed at REF_BINS 12 | runs r01, r02 |
+| outline | 1.5:1 at 46% starting utilization | 173.184 x 115.456 um, 46.1% | run r02 |
+| SLVT share | at most 35% of cells | 7.4% placed (REF_BINS 16) | run r01 |
+| latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload` |
+| throughput | at least 3.92 bins a cycle, none dropped | 3.949, 0 dropped | bench `test=workload` |
+| reports bit-exact against the model | all runs | 12 of 12 runs pass | sign-off bench |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
 | static IR drop | at most 3% per rail | not run yet | |
-| reserved M7 tracks empty | every third track | blocked from the floorplan on; routed check open | r02 |
+| reserved M7 tracks empty | every third track | blocked from the floorplan on (902 tracks); routed check open | run r02 |
 
-Figures come from commit f3895e9 unless the run record says otherwise.
+Placement figures come from commit f3895e9; bench, mutant and coverage figures from the
+sign-off function checks on commit 58cdf42. The one surviving mutant is described in
+runs/r03_bench.rst.
 
 ## Layout of the repository
 
@@ -50,7 +56,7 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 the ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout, as installed.
 
 The test command is `bash .ci/run`. It runs sign-off's function checks (lock, design, bench,
-mutants), the project's own simulations at REF_BINS 12 and 24 and the four-state reset check,
+coverage, mutants), the project's own simulations at REF_BINS 12 and 24 and the four-state reset check,
 the flow through global placement with its floorplan checks, and `signoff run --early` on the
 globally placed database.
 
