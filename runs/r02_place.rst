@@ -14,6 +14,8 @@ the floorplan stage from the synthesized area at 46% starting utilization and 1.
      - value
    * - synthesized cells
      - 54,780
+   * - die and core
+     - 173.568 x 115.712 um die, 170.100 x 111.240 um core, 46.08% starting utilization
    * - placed instances
      - 56,093 (2,901 taps, 6 macros, 2,482 repair buffers)
    * - placed area

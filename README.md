@@ -22,7 +22,7 @@ clocks. The clock tree, routing, GDS and the full sign-off run are open.
 | hold at FF | 8 ps uncertainty | -13.7 ps before the clock tree (open) | run r02 |
 | APB clock | 100 MHz, asynchronous | constrained and placed; routed timing open | run r02 |
 | standard cells | about 50,000 | 53,186 placed at REF_BINS 12 | runs r01, r02 |
-| outline | 1.5:1 at 46% starting utilization | 173.184 x 115.456 um, 46.1% | run r02 |
+| outline | 1.5:1 at 46% starting utilization | 173.568 x 115.712 um die, 46.08% | run r02 |
 | SLVT share | at most 35% of cells | 7.4% placed (REF_BINS 16) | run r01 |
 | latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload` |
 | throughput | at least 3.92 bins a cycle, none dropped | 3.949, 0 dropped | bench `test=workload` |
@@ -66,5 +66,14 @@ signoff/kandy_sse.toml` counts as signed off.
 
 ## Open items
 
-Listed in `signoff/pending` and `tb/pending` with their figures once the full sign-off run has
-been made.
+- Clock tree, hold repair, routing, GDS and the hand-off views (LEF abstract, Liberty, SPEF):
+  scripts are in progress and no routed database has been signed off.
+- The full `signoff run signoff/kandy_sse.toml` has not been run, so gate-level simulation,
+  equivalence, crossings, timing with extracted parasitics, power, IR drop, DRC and LVS are
+  unchecked. Its misses will stand in `signoff/pending` with their figures.
+- Scan chains are swapped in but not stitched; the scan shift simulation is still to come.
+- The project's own scripts for the SLVT share, starting utilization, clock skew and insertion
+  delay, and the routed check of the reserved M7 tracks are still to come.
+- Coupling from the chip's wires on the reserved M7 tracks (review finding R15) is not in any
+  slack yet; the plan gives the check that will cover it on the routed block.
+- One mutant survives (runs/r03_bench.rst); it changes nothing that a port or a macro pin shows.
