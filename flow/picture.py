@@ -1,11 +1,15 @@
-"""Layout picture of a DEF: picture.py DEF PNG LEF..."""
+"""Layout picture of a DEF: picture.py [--routed] DEF PNG LEF..."""
 
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file, *lef_files = sys.argv[1:]
+arguments = sys.argv[1:]
+routed = arguments[0] == "--routed"
+if routed:
+    arguments = arguments[1:]
+def_file, png_file, *lef_files = arguments
 platform = lef_files[0].rsplit("/lef/", 1)[0]
 
 technology = db.Technology()
@@ -25,8 +29,10 @@ view.load_layer_props(platform + "/KLayout/asap7.lyp")
 view.add_missing_layers()
 view.max_hier()
 
-# Cell outlines and pins only
+# Cell outlines and pins, and for a routed block the wires from M4 up
 shown = {(235, 0), (40, 251), (50, 251), (60, 251)}
+if routed:
+    shown |= {(40, 0), (50, 0), (60, 0), (70, 0), (80, 0), (90, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()

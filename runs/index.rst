@@ -52,6 +52,18 @@ Cells are placed standard cells without taps, fill and macros.
      - not routed
      - 9,197
      - 53,186
+   * - r04
+     - f1cddd2
+     - 12
+     - routing, GDS, full sign-off
+     - +23.7
+     - 0
+     - +5.2
+     - 0
+     - 0 (router), 2 (KLayout deck)
+     - 9,560
+     - 56,938 at global route
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
-chosen size), ``r03_bench.rst`` (testbench, mutants and coverage).
+chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
+block and full sign-off run).

@@ -218,6 +218,9 @@ module kandy_tb;
   longint core_rise_edge = 0;
   int report_word_index = 0;
   longint ready_low_edge = 0;
+  // Gate-level runs start from a random state, so bank writes are judged only once the
+  // core reset has reached every flop.
+  bit core_reset_acted = 1'b0;
   int reports_received = 0;
   logic [63:0] received_report [WORDS];
   bit previous_valid = 1'b0;
@@ -305,7 +308,7 @@ module kandy_tb;
         if (strict_writes && model_live)
           match_write(kandy_sram_monitor_pkg::write_time[0], kandy_sram_monitor_pkg::write_instance[0],
                       kandy_sram_monitor_pkg::write_address[0]);
-        else if (kandy_sram_monitor_pkg::write_time[0] > write_window_end)
+        else if (core_reset_acted && kandy_sram_monitor_pkg::write_time[0] > write_window_end)
           fail($sformatf("bank write at address %0d outside an accepted gap",
                          kandy_sram_monitor_pkg::write_address[0]));
       end else if (model_live && kandy_sram_monitor_pkg::write_mask[0] == '1) begin
@@ -341,6 +344,7 @@ module kandy_tb;
 
     if (!rst_n) begin
       core_low_edges++;
+      if (core_low_edges >= 4) core_reset_acted = 1'b1;
       core_high_edges = 0;
     end else begin
       core_low_edges = 0;
