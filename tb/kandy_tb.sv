@@ -218,8 +218,9 @@ module kandy_tb;
   longint core_rise_edge = 0;
   int report_word_index = 0;
   longint ready_low_edge = 0;
-  // Gate-level runs start from a random state, so bank writes are judged only once the
-  // core reset has reached every flop.
+  // Gate-level runs start from a random state, so bank writes are judged only once rst_n
+  // has been low for 8 edges: 3 for the reset to reach every flop, the rest for the write
+  // pipeline to empty.
   bit core_reset_acted = 1'b0;
   int reports_received = 0;
   logic [63:0] received_report [WORDS];
@@ -344,7 +345,7 @@ module kandy_tb;
 
     if (!rst_n) begin
       core_low_edges++;
-      if (core_low_edges >= 4) core_reset_acted = 1'b1;
+      if (core_low_edges >= 8) core_reset_acted = 1'b1;
       core_high_edges = 0;
     end else begin
       core_low_edges = 0;
