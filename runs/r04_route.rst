@@ -89,16 +89,33 @@ The first full sign-off run failed 6 of 29 checks:
    * - gatesim
      - 0 of 24 runs
      - the bench judged bank writes made from a random start state before the reset had
-       acted; it now judges them only once the core reset has reached every flop
+       acted; it now judges them only after rst_n has been low for eight edges, and
+       ``signoff run --only gatesim`` on commit 8693714 passed 24 of 24
    * - crossings
      - 53 unlisted
-     - the configuration had no crossing entries; they are now listed
+     - the configuration had no crossing entries; with them listed, a second full run on
+       commit 639be1b passed 7 of 7
    * - structure
      - 8 constant outputs, 18 unread inputs
      - the unused ``prdata``, ``paddr`` and ``pwdata`` bits, now allowed with their reason
+       (7 of 7 in the second run)
    * - record
      - no row
-     - ``runs/signoff.csv`` did not exist yet
+     - ``runs/signoff.csv`` did not exist yet; the second run wrote it with ``--record``
 
 Hold at FF (+5.2 ps) is thin, and the single RC rule set of the kit gives the slow and fast
 corners the same extraction.
+
+The second full run (commit 639be1b, with crossings and allowances listed) ended SIGNOFF
+FAIL with 25 passed and gatesim, ir and drc failed; ir and drc kept the figures above.
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 509 s
+           fail drop/VDD: 6.7167 % (at most 3), 47 mV at u_report.u_buffer1.u_regfile (167.26, 75.264)
+           fail drop/VSS: 7.284 % (at most 3), 51 mV at u_report.u_buffer1.u_regfile (167.26, 74.88)
+   FAIL  drc          3 of 4 items passed, 528 s
+           fail rule/V7.M7.EN.1: 2 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+   figures: ... power_mw=73.271 period_ns=1 setup_slack_ns=0.023699 hold_slack_ns=0.005157
+
+Not rerun since: the grid, so the IR and DRC figures stand.

@@ -14,9 +14,10 @@ standard cells and six 128x64 register-file macros.
 
 The block is **not signed off**. The last full `signoff run` (run r04, commit 639be1b) gave
 SIGNOFF FAIL with 25 checks passed and three failed: static IR drop, one DRC rule, and
-gate-level simulation, which stopped on a testbench check of bank writes made before reset
-from a random start state (the bench now waits 8 reset edges; a gate-level rerun is listed
-below). IR drop and DRC stand in `signoff/pending` with their figures.
+gate-level simulation. Gate-level simulation stopped on a testbench check of bank writes made
+before reset from a random start state; with the bench of commit 8693714 it passes 24 of 24
+runs (`signoff run --only gatesim`). IR drop and DRC stand in `signoff/pending` with their
+figures, so the next full run is expected to end SIGNOFF OPEN, not PASS.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -77,7 +78,6 @@ signoff/kandy_sse.toml` counts as signed off.
   (`signoff/pending`). The grid needs more metal east of the last M9 strap.
 - DRC: two markers of V7.M7.EN.1 where the top M8 strap ends at the end of the M7 straps
   (`signoff/pending`).
-- Gate-level simulation: rerun after the bench change of commit 639be1b+1 (see runs/).
 - Hold at FF has only 5.2 ps of slack, and the tracker's gated branch arrives about 18 ps
   early at SS.
 - `make signoff` (clean rebuild, full sign-off and every own script in one target) is not
