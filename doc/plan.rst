@@ -71,8 +71,9 @@ initialisation pass apart.
 Sizes set by REF_BINS
 ---------------------
 
-``REF_BINS`` is the number of reference bins of one window, even, from 12 to 24, and 16
-as planned. With ``H = REF_BINS/2 + 2`` the references of bin ``b`` sit at distances 3 to
+``REF_BINS`` is the number of reference bins of one window, even, from 12 to 24. It was
+planned at 16 and is set to 12, the value whose placed cell count comes nearest the planned
+50,000 (run r01 in runs/: 53,186 placed cells at 12, 60,151 at 16). With ``H = REF_BINS/2 + 2`` the references of bin ``b`` sit at distances 3 to
 ``H`` on both sides. Group ``g`` holds bins ``4g`` to ``4g+3``, so its four windows reach
 from bin ``4g - H`` to bin ``4g + 3 + H``. That span has ``REF_BINS + 8`` codes and covers
 the beats from ``g - B`` to ``g + A``, where
@@ -242,7 +243,7 @@ The latency from the beat's port edge to its bank write is therefore ``11 + A`` 
 13 at ``REF_BINS`` 12, 14 from 14 to 20 and 15 at 22 and 24. The requirements allow 18,
 and the three to five spare cycles are kept for timing fixes. The workload has no idle
 cycle inside a frame, so its ``latency_cycles`` figure should read exactly ``11 + A``
-(14 as planned). An idle cycle inside a frame adds one cycle to the groups that wait
+(13 at the chosen ``REF_BINS`` 12, as the workload measures). An idle cycle inside a frame adds one cycle to the groups that wait
 across it, as the interface description states.
 
 The last ``A`` groups of a frame have no beat ``g + A``. They run one a cycle right after
@@ -719,8 +720,9 @@ whole die. For example, 5,200 um² of standard cells
 * width sqrt(1.5 x 14,970) = 149.84 um, rounded up to 781 x 0.192 = 149.952 um,
 * height 149.952 / 1.5 = 99.97 um, rounded to 370 rows = 99.9 um,
 
-which is 1.501:1 and 45.96%. The final width and height are set by the first synthesis
-(not known yet), and the outline is fixed at RTL freeze. The die's origin is at (0, 0),
+which is 1.501:1 and 45.96%. The synthesized netlist at ``REF_BINS`` 12 gave 7,034.6 um² of
+standard cells, so the floorplan stage sets a die of 173.568 x 115.712 um with a core of
+170.100 x 111.240 um at 46.08% (run r02). The outline is fixed at RTL freeze. The die's origin is at (0, 0),
 and the chip must place the block at an x that is a multiple of 0.192 um.
 
 .. list-table:: Pins
