@@ -24,7 +24,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
 
-.PHONY: synth floorplan pdn scan place stitch cts route gds views check-m7 ci-flow check-floorplan early clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts route gds views check-m7 ci-flow check-floorplan early signoff clean-flow
 
 synth: $(DESIGN_BUILD)/1_synth.v
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb
@@ -129,6 +129,11 @@ ci-flow: $(DESIGN_BUILD)/2_scan.odb
 EARLY_ODB ?= $(DESIGN_BUILD)/3_place.odb
 early:
 	signoff run signoff/kandy_sse.toml --early $(EARLY_ODB)
+
+# Sign-off: every stage to GDS and the views, then the signoff command and the project's
+# own scripts. The summary is written to build/kandy_sse/reports/signoff_summary.txt.
+signoff: route gds views
+	THREADS=$(THREADS) bash flow/signoff.sh
 
 clean-flow:
 	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)

@@ -153,10 +153,11 @@ source flow/timing_report.tcl
 
 # Repair
 # Both corners are loaded, so setup is repaired against the slow one and hold against
-# the fast one. Hold keeps 10 ps of margin for the step from estimated to extracted wires.
+# the fast one. Hold keeps 20 ps of margin. With 10 ps the first routed block kept only
+# 5.2 ps at FF once extracted, and the chip's flat timing reads a block's hold a few ps worse.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

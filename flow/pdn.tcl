@@ -15,17 +15,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pdngen places the first strap's centre at the offset from the core's edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
 set m7_offset [expr {fmod(0.080 - $core_left + 100 * 0.192, 0.192)}]
+
+# M7 is the grid's narrowest link: a 0.032 um strap has 12.5 ohm/um. With a pair every
+# 10.752 um the first routed block dropped 6.7%, so a pair now stands every seventh
+# pattern (1.344 um), which still leaves 12 of every 14 own tracks to signals.
+set m7_pitch [expr {7 * 0.192}]
+
+# M8 and M9 pairs are spread evenly over the core, so that no edge is far from a strap.
+# The top M8 strap then also stays clear of the M7 straps' ends (V7.M7.EN.1).
+set strap_pitch 10.8
+set strap_pair 4.8
+proc centred_offset {length pitch pair} {
+  set count [expr {int(floor(($length - $pair) / $pitch)) + 1}]
+  return [expr {($length - ($count - 1) * $pitch - $pair) / 2.0}]
+}
+set m8_offset [centred_offset $core_height $strap_pitch $strap_pair]
+set m9_offset [centred_offset $core_width $strap_pitch $strap_pair]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $m7_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.504 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -35,7 +35,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
+# Hold keeps the same 20 ps margin as after the clock tree.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt

@@ -1,0 +1,76 @@
+#!/bin/bash
+# Sign-off of the routed kandy_sse: the signoff command, then the project's own scripts
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/kandy_sse
+reports=$build/reports
+logs=$build/logs
+summary=$reports/signoff_summary.txt
+threads=${THREADS:-8}
+mkdir -p "$reports" "$logs"
+: > "$summary"
+failed=0
+
+# Each step's output goes to its own log. A step passes only on a zero exit status.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$logs/signoff_$name.log" 2>&1; then
+    result=pass
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  tail -n 3 "$logs/signoff_$name.log" | sed 's/^/    /'
+  printf '%-14s %-5s %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$logs/signoff_$name.log" | tee -a "$summary"
+}
+
+# The command exits 0 on an open verdict too, so the verdict is read from its report.
+# SIGNOFF_RECORD=1 adds the run's figures to runs/signoff.csv.
+signoff_run() {
+  local record=()
+  [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+  signoff run signoff/kandy_sse.toml -j "$threads" "${record[@]}"
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    build/signoff/kandy_sse/report.json
+}
+
+# Clock tree figures come from the routing stage's report on extracted parasitics. The
+# step fails if a clock or corner is missing.
+clock_figures() {
+  local report=$reports/6_final_clock.txt
+  [ -s "$report" ] || { echo "no clock report at $report"; return 1; }
+  local missing=0
+  for clock in clk pclk; do
+    for corner in slow fast; do
+      grep -E "^$clock $corner: [0-9]+ sinks, insertion" "$report" || { echo "no line for $clock $corner"; missing=1; }
+    done
+  done
+  return $missing
+}
+
+# The constraints set no transition limit on clock paths, so there is no clock-path slew
+# to measure. Should one be added, this step fails until a measurement stands here.
+clock_slew_limit() {
+  if grep -n -- '-clock_path' constraints/*.sdc; then
+    echo "the SDC limits clock-path slew, and no measurement of it is built"
+    return 1
+  fi
+  echo "no set_max_transition -clock_path in constraints/*.sdc"
+}
+
+step signoff signoff_run
+step scan_shift bash tests/run_scan_shift.sh "$build/6_final.odb" "$build/4_scan_chains.tsv"
+step xprop bash tests/run_xprop.sh
+step reserved_m7 make --no-print-directory check-m7
+step slvt env CHECK_ODB="$build/6_final.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
+step floorplan make --no-print-directory check-floorplan CHECK_ODB="$build/6_final.odb"
+step clock_tree clock_figures
+step clock_slew clock_slew_limit
+
+echo "$failed of $(wc -l < "$summary") sign-off steps failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
