@@ -145,15 +145,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [$m7 getRoutingLevel]} {
-      lappend faults "net [$net getName] routed above M7"
-      break
+  set top 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      set top [expr {max($top, [$layer getRoutingLevel])}]
     }
+  }
+  if {$top > [$m7 getRoutingLevel]} {
+    lappend faults "net [$net getName] routed above M7"
   }
 }
 if {[$block getMaxRoutingLayer] != [$m7 getRoutingLevel]} {

@@ -17,9 +17,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The die is 1.5 times as wide as high, and the synthesized cells plus the six macros
-# fill 46% of the core. Width and origin sit on the 0.192 um pitch of the chip's M7
-# tracks, and the core margins are multiples of the site, row and track pitches.
+# The outline is fixed at RTL freeze. It was sized for the frozen netlist, whose
+# 6,983.0 um2 of cells and 1,685.4 um2 of macros fill 46% of the core at 1.5:1. Width and
+# origin sit on the 0.192 um pitch of the chip's M7 tracks, and the core margins are
+# multiples of the site, row and track pitches.
+set die_width 173.184
+set die_height 115.456
+set margin_x 1.728
+set margin_y 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,17 +36,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilisation 0.46
-set aspect 1.5
-set margin_x 1.728
-set margin_y 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-# height h from (1.5 h - 2 margin_x) (h - 2 margin_y) = core area
-set b [expr {-($aspect * 2 * $margin_y + 2 * $margin_x)}]
-set c [expr {4 * $margin_x * $margin_y - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set die_width [expr {round($aspect * $height / 0.192) * 0.192}]
-set die_height [expr {$die_width / $aspect}]
 set core_width [expr {floor(($die_width - 2 * $margin_x) / 0.054 + 1e-6) * 0.054}]
 set core_height [expr {floor(($die_height - 2 * $margin_y) / 0.27 + 1e-6) * 0.27}]
 set core_right [expr {$margin_x + $core_width}]
