@@ -164,8 +164,8 @@ testbench (``+test=NAME``).
        own M7 track has a reserved neighbour 0.064 um away that will carry a chip wire.
        The coupling to those wires is not in any slack.
      - medium
-     - Proposed: clock nets stay off M7, and setup and hold are repeated at both corners
-       with parasitics from a copy of the layout whose reserved tracks are filled with
-       signal wires, with a crosstalk margin. Open: planned for the routed block. The rule stands in the plan, section Timing sign-off.
-     - planned: flow run on the routed block with the reserved tracks filled, runs/
-       record
+     - Clock nets stay off M7, and setup and hold are repeated in both modes with
+       parasitics from a copy of the layout whose reserved tracks are filled with signal
+       wires, the coupling to them counted twice for setup and not at all for hold (plan,
+       section Timing sign-off). The ECO stage moves any clock wiring off M7.
+     - ``make coupling``, a step of ``make signoff`` (runs/r05_signoff.rst)

@@ -361,7 +361,7 @@ reads the next group 0 in cycle W + 7.
 The argument assumes complete frames. In a malformed gap a group can read a stale
 code, which is harmless because the gap is flagged and its pass discards the sums. An
 assertion in the estimator checks, in every simulation, that no beat is overwritten
-while a group of a complete frame still needs it (planned). Simulation at
+while a group of a complete frame still needs it. Simulation at
 ``REF_BINS`` 12 and 24 against the model covers the two ends of the range.
 
 Gap timing and the tracker pass
@@ -404,7 +404,7 @@ start the pass at that fixed edge so that the model needs one rule for all sizes
 the last accumulator write to ``a``, which has already happened by ``t_e + 16`` in every
 gap that the interface allows, so the interlock never delays a pass. The pass pipeline
 from the read of an address to its write-back and its report word is at most 7 cycles
-(planned), which puts the last bank access at ``t_e + 150`` at the latest. A
+(the write-back comes six edges after the read), which puts the last bank access at ``t_e + 150`` at the latest. A
 write-back falls in the cycle of a later read, which is allowed because the two
 addresses differ.
 
@@ -435,7 +435,7 @@ only under backpressure.
 **Initialisation.** The banks are not reset. After a core reset the gap scheduler
 writes every word of the four banks (``x`` 0, ``P`` 0xFFF, sum and count 0), one address
 of all four banks a cycle, starting when the core leaves reset at edge 5 after
-``rst_n`` rises. Its last write comes by edge 133 (planned). The stream input accepts a
+``rst_n`` rises. Its last write comes at edge 133. The stream input accepts a
 gap start from edge 140 on, whose first bank read comes at ``140 + 9 + A``, at least edge
 151.
 
@@ -522,9 +522,9 @@ Three branches of ``clk`` are gated, each by its own ``kandy_clock_gate`` (an
 Each enable is forced on while its unit is in reset, so that the synchronous resets
 behind the gate take effect. The stream input, power lanes, censor, accumulator, gap
 scheduler and registers are on the free-running clock, and so are the clock pins of all
-six macros. The macros' clock pins are balanced with the register tree (planned: the
-tree is built without them and they join it afterwards, so that they are not clocked
-ahead of the flops).
+six macros. The macros' clock pins are balanced with the register tree. The tree is
+built without them, and each macro then gets a clock buffer of its own, fed two levels
+above the nearest leaf of the free clock, so that it is not clocked far ahead of the flops.
 
 The APB side crosses to ``clk`` by a four-phase handshake. The request goes to ``clk``
 through a two-flop ``kandy_sync`` and the acknowledge back to ``pclk`` through another.
@@ -563,8 +563,8 @@ and none needs a lock-up latch. With ``scan_en`` high every gate passes the cloc
 through SE. The six flops with an asynchronous clear (two in each reset synchronizer)
 stay out of the chains, because no ASAP7 scan flop has one. No chain ends on the first
 stage of a synchronizer. The kit's scan flop has only QN, so each chain inverts. The
-chain lengths follow from the flop count of the first synthesis (planned: each of
-chains 0 to 14 holds a fifteenth of the ``clk`` flops).
+chain lengths follow from the flop count: each of chains 0 to 14 holds a fifteenth of
+the ``clk`` flops (429 or 430 in run r04), and chain 15 the 53 ``pclk`` flops.
 
 .. list-table:: Port budgets (``func``)
    :header-rows: 1
@@ -720,10 +720,28 @@ whole die. For example, 5,200 um² of standard cells
 * width sqrt(1.5 x 14,970) = 149.84 um, rounded up to 781 x 0.192 = 149.952 um,
 * height 149.952 / 1.5 = 99.97 um, rounded to 370 rows = 99.9 um,
 
-which is 1.501:1 and 45.96%. The synthesized netlist at ``REF_BINS`` 12 gave 7,034.6 um² of
-standard cells, so the floorplan stage sets a die of 173.568 x 115.712 um with a core of
-170.100 x 111.240 um at 46.08% (run r02). The outline is fixed at RTL freeze. The die's origin is at (0, 0),
-and the chip must place the block at an x that is a multiple of 0.192 um.
+which is 1.501:1 and 45.96%. The first synthesized netlist at ``REF_BINS`` 12 gave 7,034.6 um²
+of standard cells and a die of 173.568 x 115.712 um (run r02). With the scan-ready flop
+choice the frozen netlist has 6,983.0 um², which gives the outline below (runs r04 and r05).
+It was fixed at RTL freeze, and the floorplan script now sets it as a constant.
+
+.. list-table:: Outline, fixed at RTL freeze
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 173.184 x 115.456 um (1.5:1), 19,995.1 um²
+   * - core
+     - 169.722 x 110.970 um from (1.728, 2.160), 411 rows of 3,143 sites, 18,834.1 um²
+   * - starting utilisation
+     - 46.03% (6,983.0 um² of cells and 1,685.4 um² of macros)
+   * - reserved M7 tracks
+     - 902
+
+The die's origin is at (0, 0), and the chip must place the block at an x that is a
+multiple of 0.192 um.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -773,7 +791,7 @@ origin. The chip takes every third track, and the block keeps the other two.
      - 0.144 + 0.192 j
      - block
 
-At a width of 149.952 um there are 781 reserved tracks and 1,562 of the block's own.
+At the frozen width of 173.184 um there are 902 reserved tracks and 1,804 of the block's own.
 The rules:
 
 * From the floorplan on, the flow places an M7 routing blockage on each reserved
@@ -782,7 +800,11 @@ The rules:
   0.032 um to it.
 * The power grid puts M7 shapes only on own tracks, one track wide (0.032 um). The
   next width the layer allows, 0.160 um, would cover a reserved track.
-* No pin uses M7, and clock nets stay below it.
+* No pin uses M7, and clock nets stay below it. Global routing keeps clocks on M4 to
+  M6, but the detailed router can still step onto M7 for a few um to clear a local
+  conflict (one clock net in each of runs r04 and r05). The last stage of the flow, an
+  ECO on the routed block (``flow/eco.tcl``), reroutes any such net under a temporary M7
+  blockage, and ``make coupling`` fails if one is left.
 * The routed block must leave every reserved track empty, and the abstract shows the
   reserved tracks free of obstruction.
 * Because the die's width and origin are multiples of 0.192 um, the die holds whole
@@ -794,11 +816,55 @@ Section Timing sign-off gives the rule that covers that coupling.
 Power grid and cells
 ~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7 and power on M8 and M9. The grid has M1 and M2 rails, M5 and
-M6 straps, narrow M7 straps on own tracks, M8 straps, and M9 straps that carry the
-block's supply pins. Macro grids reach the macros' M4 supply pins. The static drop may
-be at most 3% of the supply on each rail, with 3 mW for each macro. Strap pitches are
-set by the first drop analysis (planned).
+Signals route on M1 to M7 and power on M8 and M9. The block's supply pins are its M9
+straps, over their full length, and the chip feeds them from above. The static drop may be
+at most 3% of the 0.7 V supply (21 mV) on each rail, with 3 mW added to each macro.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - layer
+     - width (um)
+     - pair pitch (um)
+     - placement
+   * - M1, M2
+     - 0.018
+     - 0.27
+     - rails on every row
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical, over the core; 1.8 um over each macro, reaching its M4 supply stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+   * - M7
+     - 0.032
+     - 1.344
+     - on own tracks only, VDD on track 3j + 1 and VSS on 3j + 2
+   * - M8
+     - 1.6
+     - 10.8
+     - horizontal, pairs centred on the core's height
+   * - M9
+     - 1.6
+     - 10.8
+     - vertical, pairs centred on the core's width; these are the supply pins
+
+M7 sets the pitches. Its straps can only be one track wide (0.032 um, 12.5 ohm/um), because
+the next width the layer allows would cover a reserved track. The block draws about 105 mA
+over its 18,800 um² core, or 5.2 uA/um². An M7 strap that serves a column of width p between
+M8 straps a distance L apart drops at most 5.2 uA/um² x p x L² / 8 x 12.5 ohm/um in its
+middle. With the first grid (p = 10.752 um, L = 21.6 um) that is 41 mV, and the routed block
+read 6.7% (VDD) and 7.3% (VSS) in sign-off, worst at the east report macros, which also lay
+20 um beyond the last M9 strap (run r04). With p = 1.344 um and L = 10.8 um the M7 term falls
+to 1.3 mV. A drop analysis of the new grid on the same placement and power read 1.05% on each
+rail; with a pair every 2.688 um it read 1.5%. The denser pitch leaves 12 of every 14 own M7
+tracks to signals, which used 210 um of M7 in run r04. The M8 and M9 pairs are spread evenly
+so that no edge is far from a strap, and the top M8 strap stays 4.5 um clear of the M7
+straps' ends, where a via at the line end broke V7.M7.EN.1 in run r04.
 
 LVT is the main flavour and gives the flops and clock buffers. SLVT cells are at most
 35% of all cells.
@@ -813,13 +879,74 @@ late on cells and nets, and 10% on the macros, whose kit view is typical only. E
 timing exception has a written reason in the constraints.
 
 Sign-off extracts the block alone, with the reserved M7 tracks empty, although in the
-chip every one of them carries a wire 0.064 um from one of ours. For the routed block
-we therefore add a run (planned, not built yet) that
+chip every one of them carries a wire 0.064 um from one of ours. ``make coupling``
+(``flow/coupling.tcl``) covers that case on the routed block. It
 
-* checks that no clock net uses M7,
-* copies the routed layout, fills every reserved track with a signal wire over the full
-  height, and extracts that copy,
-* repeats setup and hold at both corners in both modes with those parasitics, with a
-  crosstalk margin on setup for the fill wires switching against ours.
+* fails if any clock net has M7 wiring,
+* extracts the block as it is, then adds a signal wire 0.032 um wide over the full
+  height on each of the 902 reserved tracks and extracts again, keeping every coupling
+  capacitance (threshold 0),
+* times both modes, setup at the slow corner with the coupling to the fill wires counted
+  twice (a chip wire switching against ours) and hold at the fast corner with it left
+  out (a chip wire switching with ours),
+* fails if any of those slacks is negative.
 
-The margin is fixed when the run is built, and the run is recorded in runs/.
+The factors 2 and 0 are a static bound for data nets only. They take no account of
+switching windows, glitches or slew, and on a clock net the factor delays launch and
+capture alike, so a clock's share is an estimate, not a bound. The extra capacitance to
+ground that the fill brings counts once in both checks, which makes hold slightly
+optimistic. The fill wires couple to our M5, M6 and M7 wires; M8 carries only power.
+
+The SDC sets no transition limit on clock paths, so no clock-path slew is measured
+beyond sign-off's own clock-pin slew check. ``make signoff`` fails if such a limit is
+added before a measurement of it exists.
+
+Sign-off runs
+-------------
+
+``make signoff`` builds the block from synthesis through routing and the ECO stage to GDS
+and the hand-off views, then runs ``flow/signoff.sh``, which runs every check of
+``signoff run signoff/kandy_sse.toml`` and the project's own scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it checks
+   * - ``signoff``
+     - the whole sign-off configuration, in both modes; passes only on SIGNOFF PASS
+   * - ``scan_shift``
+     - a pattern flushed through all 16 chains of the routed netlist
+   * - ``xprop``
+     - no control output unknown after both resets, in a four-state simulation
+   * - ``reserved_m7``
+     - every reserved M7 track empty in the database, the GDS and the abstract
+   * - ``slvt``
+     - SLVT cells at most 35% of the standard cells
+   * - ``floorplan``
+     - starting utilisation, aspect, macro places, pin edges, layers, reserved tracks
+       and scan flops, on the routed database
+   * - ``clock_tree``
+     - insertion delay and skew of each clock at each corner, from the ECO stage's
+       report on extracted parasitics
+   * - ``coupling``
+     - no clock net on M7, and setup and hold met in both modes with every reserved
+       track filled (see above)
+   * - ``clock_slew``
+     - fails if the SDC limits clock-path slew (see above)
+
+Each step writes a log under ``build/kandy_sse/logs`` and a line of
+``build/kandy_sse/reports/signoff_summary.txt``. A miss stands in ``signoff/pending`` with
+its figure until it is fixed.
+
+RTL freeze
+----------
+
+The RTL is frozen. It last changed before the first routed run, and the routed runs
+since (r04, r05) called for no RTL change: their misses lay in the power grid, the
+testbench and the sign-off configuration. Coverage (90% of lines and branches at least,
+100% measured) runs in CI with the bench and the mutants. The outline is fixed with
+the freeze (section Floorplan). A later RTL change needs a reason from a report, a
+review finding or a failing test, and the floorplan check in CI fails if the change
+moves the starting utilisation more than half a point from 46%.

@@ -42,7 +42,7 @@ signoff_run() {
 # Clock tree figures come from the routing stage's report on extracted parasitics. The
 # step fails if a clock or corner is missing.
 clock_figures() {
-  local report=$reports/6_final_clock.txt
+  local report=$reports/6_1_eco_clock.txt
   [ -s "$report" ] || { echo "no clock report at $report"; return 1; }
   local missing=0
   for clock in clk pclk; do
@@ -64,12 +64,13 @@ clock_slew_limit() {
 }
 
 step signoff signoff_run
-step scan_shift bash tests/run_scan_shift.sh "$build/6_final.odb" "$build/4_scan_chains.tsv"
+step scan_shift bash tests/run_scan_shift.sh "$build/6_1_eco.odb" "$build/4_scan_chains.tsv"
 step xprop bash tests/run_xprop.sh
 step reserved_m7 make --no-print-directory check-m7
-step slvt env CHECK_ODB="$build/6_final.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
-step floorplan make --no-print-directory check-floorplan CHECK_ODB="$build/6_final.odb"
+step slvt env CHECK_ODB="$build/6_1_eco.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
+step floorplan make --no-print-directory check-floorplan CHECK_ODB="$build/6_1_eco.odb"
 step clock_tree clock_figures
+step coupling make --no-print-directory coupling
 step clock_slew clock_slew_limit
 
 echo "$failed of $(wc -l < "$summary") sign-off steps failed" | tee -a "$summary"
