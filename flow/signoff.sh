@@ -63,14 +63,18 @@ clock_slew_limit() {
   echo "no set_max_transition -clock_path in constraints/*.sdc"
 }
 
+# The steps call the tools directly rather than make, so that they judge the build as it
+# stands and never start a stage again.
 step signoff signoff_run
 step scan_shift bash tests/run_scan_shift.sh "$build/6_1_eco.odb" "$build/4_scan_chains.tsv"
 step xprop bash tests/run_xprop.sh
-step reserved_m7 make --no-print-directory check-m7
+step reserved_m7 openroad -python -no_init -exit flow/check_m7.py --odb "$build/6_1_eco.odb" \
+  --gds "$build/6_1_eco.gds" --lef "$build/views/kandy_sse.lef"
 step slvt env CHECK_ODB="$build/6_1_eco.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
-step floorplan make --no-print-directory check-floorplan CHECK_ODB="$build/6_1_eco.odb"
+step floorplan env BUILD_DIR="$build" CHECK_ODB="$build/6_1_eco.odb" \
+  openroad -no_init -threads "$threads" -exit flow/check_floorplan.tcl
 step clock_tree clock_figures
-step coupling make --no-print-directory coupling
+step coupling env BUILD_DIR="$build" openroad -no_init -threads "$threads" -exit flow/coupling.tcl
 step clock_slew clock_slew_limit
 
 echo "$failed of $(wc -l < "$summary") sign-off steps failed" | tee -a "$summary"
