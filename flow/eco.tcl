@@ -92,6 +92,9 @@ if {[llength $offenders]} {
     odb::dbWire_destroy [$net getWire]
   }
 
+  # Fill and decap cells come out for the route, as they did for the first one. With them
+  # left in, the router met 57 M1 and M2 spacing faults that two iterations did not reduce.
+  remove_fillers
   detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
@@ -109,6 +112,15 @@ if {[llength $offenders]} {
     utl::error FLW 63 "clock nets still on M7: [lmap net $remaining {$net getName}]"
   }
   check_antennas -report_file $reports/6_1_eco_antennas.txt
+
+  set fillers {}
+  foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
   global_connect
 }
 
