@@ -24,7 +24,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
 
-.PHONY: synth floorplan pdn scan place stitch cts route eco gds views check-m7 ci-flow check-floorplan early signoff pictures coupling clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts route gds views check-m7 ci-flow check-floorplan early signoff pictures coupling clean-flow
 
 synth: $(DESIGN_BUILD)/1_synth.v
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb
@@ -34,8 +34,7 @@ place: $(DESIGN_BUILD)/3_place.odb
 stitch: $(DESIGN_BUILD)/4_1_stitch.odb
 cts: $(DESIGN_BUILD)/4_cts.odb
 route: $(DESIGN_BUILD)/6_final.odb
-eco: $(DESIGN_BUILD)/6_1_eco.odb
-gds: $(DESIGN_BUILD)/6_1_eco.gds
+gds: $(DESIGN_BUILD)/6_final.gds
 
 # Each stage depends on a stamp that holds the checksums of its inputs. A stamp is
 # rewritten only when that content changes, so a kept build survives a checkout whose
@@ -51,7 +50,6 @@ PLACE_INPUTS := flow/place.tcl flow/picture.py $(STAGE_SCRIPTS)
 STITCH_INPUTS := flow/stitch.tcl $(STAGE_SCRIPTS)
 CTS_INPUTS := flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl $(STAGE_SCRIPTS)
 ROUTE_INPUTS := flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl $(STAGE_SCRIPTS)
-ECO_INPUTS := flow/eco.tcl flow/timing_report.tcl flow/clock_report.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/abstract.tcl flow/views.tcl constraints/kandy_sse_shift.sdc $(STAGE_SCRIPTS)
 
@@ -90,13 +88,9 @@ $(DESIGN_BUILD)/4_cts.odb: $(DESIGN_BUILD)/4_1_stitch.odb $(STAMPS)/cts.sha
 $(DESIGN_BUILD)/6_final.odb: $(DESIGN_BUILD)/4_cts.odb $(STAMPS)/route.sha
 	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# ECO on the routed block, the last stage: every later step reads its database
-$(DESIGN_BUILD)/6_1_eco.odb: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/eco.sha
-	$(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+$(DESIGN_BUILD)/6_final.def: $(DESIGN_BUILD)/6_final.odb ;
 
-$(DESIGN_BUILD)/6_1_eco.def: $(DESIGN_BUILD)/6_1_eco.odb ;
-
-$(DESIGN_BUILD)/6_1_eco.gds: $(DESIGN_BUILD)/6_1_eco.def $(STAMPS)/gds.sha
+$(DESIGN_BUILD)/6_final.gds: $(DESIGN_BUILD)/6_final.def $(STAMPS)/gds.sha
 	$(TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Hand-off views: GDS, abstract, netlist, Liberty and SPEF for each corner, constraints
@@ -104,21 +98,21 @@ VIEWS := $(DESIGN_BUILD)/views
 views: $(VIEWS)/kandy_sse.gds $(VIEWS)/kandy_sse.lef $(VIEWS)/kandy_sse_slow.lib $(VIEWS)/kandy_sse_fast.lib
 	cp constraints/kandy_sse_func.sdc constraints/kandy_sse_shift.sdc $(VIEWS)/
 
-$(VIEWS)/kandy_sse.gds: $(DESIGN_BUILD)/6_1_eco.gds
+$(VIEWS)/kandy_sse.gds: $(DESIGN_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/kandy_sse.lef: $(DESIGN_BUILD)/6_1_eco.odb $(STAMPS)/views.sha
+$(VIEWS)/kandy_sse.lef: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/views.sha
 	$(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/6_abstract.log
 
 # Each corner's Liberty is written in a session of its own.
-$(VIEWS)/kandy_sse_%.lib: $(DESIGN_BUILD)/6_1_eco.odb $(STAMPS)/views.sha
+$(VIEWS)/kandy_sse_%.lib: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/views.sha
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
 
 # The reserved M7 tracks stay empty in the routed database, the GDS and the abstract.
-check-m7: $(DESIGN_BUILD)/6_1_eco.gds $(VIEWS)/kandy_sse.lef
-	openroad -python -no_init -exit flow/check_m7.py --odb $(DESIGN_BUILD)/6_1_eco.odb \
-	  --gds $(DESIGN_BUILD)/6_1_eco.gds --lef $(VIEWS)/kandy_sse.lef 2>&1 | tee $(LOGS)/check_m7.log
+check-m7: $(DESIGN_BUILD)/6_final.gds $(VIEWS)/kandy_sse.lef
+	openroad -python -no_init -exit flow/check_m7.py --odb $(DESIGN_BUILD)/6_final.odb \
+	  --gds $(DESIGN_BUILD)/6_final.gds --lef $(VIEWS)/kandy_sse.lef 2>&1 | tee $(LOGS)/check_m7.log
 
 # Checks on the floorplan and scan targets, by default on the placed database
 CHECK_ODB ?= $(DESIGN_BUILD)/3_place.odb
@@ -138,17 +132,17 @@ early:
 
 # Sign-off: every stage to GDS and the views, then the signoff command and the project's
 # own scripts. The summary is written to build/kandy_sse/reports/signoff_summary.txt.
-signoff: eco gds views
+signoff: route gds views
 	THREADS=$(THREADS) bash flow/signoff.sh
 
 # Layout, placement and congestion pictures of the routed block. The GUI runs without a
 # display, and the larger font keeps the legend readable when a picture is shown small.
-pictures: $(DESIGN_BUILD)/6_1_eco.odb
+pictures: $(DESIGN_BUILD)/6_final.odb
 	PICTURE_ODB=$< PICTURE_GRT_ODB=$(DESIGN_BUILD)/5_1_grt.odb PICTURE_DIR=$(DESIGN_BUILD)/reports \
 	  QT_QPA_PLATFORM=offscreen QT_FONT_DPI=168 $(OPENROAD) -gui flow/pictures.tcl 2>&1 | tee $(LOGS)/pictures.log
 
 # Timing with a chip wire on every reserved M7 track, which sign-off extracts empty
-coupling: $(DESIGN_BUILD)/6_1_eco.odb
+coupling: $(DESIGN_BUILD)/6_final.odb
 	$(TIMED) $(OPENROAD) flow/coupling.tcl 2>&1 | tee $(LOGS)/coupling.log
 
 clean-flow:

@@ -167,5 +167,6 @@ testbench (``+test=NAME``).
      - Clock nets stay off M7, and setup and hold are repeated in both modes with
        parasitics from a copy of the layout whose reserved tracks are filled with signal
        wires, the coupling to them counted twice for setup and not at all for hold (plan,
-       section Timing sign-off). The ECO stage moves any clock wiring off M7.
+       section Timing sign-off). Routing keeps signals and clocks on M2 to M6, so M7 holds
+       only power straps.
      - ``make coupling``, a step of ``make signoff`` (runs/r05_signoff.rst)

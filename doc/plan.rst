@@ -800,11 +800,12 @@ The rules:
   0.032 um to it.
 * The power grid puts M7 shapes only on own tracks, one track wide (0.032 um). The
   next width the layer allows, 0.160 um, would cover a reserved track.
-* No pin uses M7, and clock nets stay below it. Global routing keeps clocks on M4 to
-  M6, but the detailed router can still step onto M7 for a few um to clear a local
-  conflict (one clock net in each of runs r04 and r05). The last stage of the flow, an
-  ECO on the routed block (``flow/eco.tcl``), reroutes any such net under a temporary M7
-  blockage, and ``make coupling`` fails if one is left.
+* No pin uses M7, and clock nets stay below it. The routing stage keeps signals on M2
+  to M6 and clocks on M4 to M6, so that M7 carries only the power straps. Runs r04 and r05
+  still allowed signals on M7. They used about 0.1% of it, and each had one clock net
+  with a few um of M7, because the clock's layer range binds only global routing and the
+  detailed router stepped onto M7 to clear a local conflict. ``make coupling`` fails on
+  any clock wiring on M7.
 * The routed block must leave every reserved track empty, and the abstract shows the
   reserved tracks free of obstruction.
 * Because the die's width and origin are multiples of 0.192 um, the die holds whole
@@ -861,9 +862,9 @@ middle. With the first grid (p = 10.752 um, L = 21.6 um) that is 41 mV, and the 
 read 6.7% (VDD) and 7.3% (VSS) in sign-off, worst at the east report macros, which also lay
 20 um beyond the last M9 strap (run r04). With p = 1.344 um and L = 10.8 um the M7 term falls
 to 1.3 mV. A drop analysis of the new grid on the same placement and power read 1.05% on each
-rail; with a pair every 2.688 um it read 1.5%. The denser pitch leaves 12 of every 14 own M7
-tracks to signals, which used 210 um of M7 in run r04. The M8 and M9 pairs are spread evenly
-so that no edge is far from a strap, and the top M8 strap stays 4.5 um clear of the M7
+rail; with a pair every 2.688 um it read 1.5%. The denser pitch leaves 12 of every 14 own
+M7 tracks free. Signals used 210 um of M7 in run r04 and route below it from run r06 on.
+The M8 and M9 pairs are spread evenly so that no edge is far from a strap, and the top M8 strap stays 4.5 um clear of the M7
 straps' ends, where a via at the line end broke V7.M7.EN.1 in run r04.
 
 LVT is the main flavour and gives the flops and clock buffers. SLVT cells are at most
@@ -904,8 +905,8 @@ added before a measurement of it exists.
 Sign-off runs
 -------------
 
-``make signoff`` builds the block from synthesis through routing and the ECO stage to GDS
-and the hand-off views, then runs ``flow/signoff.sh``, which runs every check of
+``make signoff`` builds the block from synthesis through routing to GDS and the hand-off
+views, then runs ``flow/signoff.sh``, which runs every check of
 ``signoff run signoff/kandy_sse.toml`` and the project's own scripts:
 
 .. list-table::
@@ -928,7 +929,7 @@ and the hand-off views, then runs ``flow/signoff.sh``, which runs every check of
      - starting utilisation, aspect, macro places, pin edges, layers, reserved tracks
        and scan flops, on the routed database
    * - ``clock_tree``
-     - insertion delay and skew of each clock at each corner, from the ECO stage's
+     - insertion delay and skew of each clock at each corner, from the routing stage's
        report on extracted parasitics
    * - ``coupling``
      - no clock net on M7, and setup and hold met in both modes with every reserved

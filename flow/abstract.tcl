@@ -1,7 +1,7 @@
 # Kandy-SSE abstract and netlist for chip integration
 
 source flow/setup.tcl
-read_db $build_dir/6_1_eco.odb
+read_db $build_dir/6_final.odb
 
 set block [ord::get_db_block]
 set views $build_dir/views

@@ -173,8 +173,8 @@ foreach net [$block getNets] {
     lappend faults "net [$net getName] routed above M7"
   }
 }
-if {[$block getMaxRoutingLayer] != [$m7 getRoutingLevel]} {
-  lappend faults "routing reaches level [$block getMaxRoutingLayer], not M7"
+if {[$block getMaxRoutingLayer] > [$m7 getRoutingLevel]} {
+  lappend faults "routing reaches level [$block getMaxRoutingLayer], above M7"
 }
 set supply_layers {}
 foreach name {VDD VSS} {

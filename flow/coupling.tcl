@@ -5,7 +5,7 @@ set threads [ord::thread_count]
 source flow/setup.tcl
 set_thread_count $threads
 
-set odb $build_dir/6_1_eco.odb
+set odb $build_dir/6_final.odb
 if {[info exists ::env(COUPLING_ODB)]} {
   set odb $::env(COUPLING_ODB)
 }

@@ -13,10 +13,12 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Layers
-# Signals use M2 to M7, where the reserved M7 tracks are blocked, and the clock stays on
-# M4 to M6.
-set_routing_layers -signal M2-M7 -clock M4-M6
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals route on M2 to M6 and the clock on M4 to M6, so M7 carries only the power
+# straps. With signals allowed on M7 the detailed router also put a few um of a clock
+# net there, which the clock's layer range binds only in global routing. Signals used
+# about 0.1% of M7 then.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
 
 # Global route
 # global_route stops on any overflow that its congestion iterations leave.
@@ -52,7 +54,7 @@ repair_antennas -iterations 5
 write_stage 5_1_grt
 
 # Detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -top_routing_layer M6 -verbose 1
 write_stage 5_2_route
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {

@@ -42,7 +42,7 @@ signoff_run() {
 # Clock tree figures come from the routing stage's report on extracted parasitics. The
 # step fails if a clock or corner is missing.
 clock_figures() {
-  local report=$reports/6_1_eco_clock.txt
+  local report=$reports/6_final_clock.txt
   [ -s "$report" ] || { echo "no clock report at $report"; return 1; }
   local missing=0
   for clock in clk pclk; do
@@ -66,12 +66,12 @@ clock_slew_limit() {
 # The steps call the tools directly rather than make, so that they judge the build as it
 # stands and never start a stage again.
 step signoff signoff_run
-step scan_shift bash tests/run_scan_shift.sh "$build/6_1_eco.odb" "$build/4_scan_chains.tsv"
+step scan_shift bash tests/run_scan_shift.sh "$build/6_final.odb" "$build/4_scan_chains.tsv"
 step xprop bash tests/run_xprop.sh
-step reserved_m7 openroad -python -no_init -exit flow/check_m7.py --odb "$build/6_1_eco.odb" \
-  --gds "$build/6_1_eco.gds" --lef "$build/views/kandy_sse.lef"
-step slvt env CHECK_ODB="$build/6_1_eco.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
-step floorplan env BUILD_DIR="$build" CHECK_ODB="$build/6_1_eco.odb" \
+step reserved_m7 openroad -python -no_init -exit flow/check_m7.py --odb "$build/6_final.odb" \
+  --gds "$build/6_final.gds" --lef "$build/views/kandy_sse.lef"
+step slvt env CHECK_ODB="$build/6_final.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
+step floorplan env BUILD_DIR="$build" CHECK_ODB="$build/6_final.odb" \
   openroad -no_init -threads "$threads" -exit flow/check_floorplan.tcl
 step clock_tree clock_figures
 step coupling env BUILD_DIR="$build" openroad -no_init -threads "$threads" -exit flow/coupling.tcl

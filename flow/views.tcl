@@ -18,7 +18,7 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_db $build_dir/6_1_eco.odb
+read_db $build_dir/6_final.odb
 
 # Parasitics
 define_process_corner -ext_model_index 0 X

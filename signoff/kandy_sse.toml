@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/kandy_sse/1_synth.v"
-odb = "build/kandy_sse/6_1_eco.odb"
-gds = "build/kandy_sse/6_1_eco.gds"
+odb = "build/kandy_sse/6_final.odb"
+gds = "build/kandy_sse/6_final.gds"
 
 [[mode]]
 name = "func"
