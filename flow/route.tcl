@@ -14,7 +14,7 @@ file mkdir $reports
 
 # Layers
 # Signals route on M2 to M6 and the clock on M4 to M6, so M7 carries only the power
-# straps. With signals allowed on M7 the detailed router also put a few um of a clock
+# straps. The detailed router takes the same range. With signals allowed on M7 the detailed router also put a few um of a clock
 # net there, which the clock's layer range binds only in global routing. Signals used
 # about 0.1% of M7 then.
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -54,7 +54,7 @@ repair_antennas -iterations 5
 write_stage 5_1_grt
 
 # Detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_stage 5_2_route
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
