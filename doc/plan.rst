@@ -896,7 +896,8 @@ The factors 2 and 0 are a static bound for data nets only. They take no account 
 switching windows, glitches or slew, and on a clock net the factor delays launch and
 capture alike, so a clock's share is an estimate, not a bound. The extra capacitance to
 ground that the fill brings counts once in both checks, which makes hold slightly
-optimistic. The fill wires couple to our M5, M6 and M7 wires; M8 carries only power.
+optimistic. The fill wires couple to our M5 and M6 wires, since no signal uses M7 and M8 carries only
+power.
 
 The SDC sets no transition limit on clock paths, so no clock-path slew is measured
 beyond sign-off's own clock-pin slew check. ``make signoff`` fails if such a limit is

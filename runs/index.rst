@@ -63,7 +63,31 @@ Cells are placed standard cells without taps, fill and macros.
      - 0 (router), 2 (KLayout deck)
      - 9,560
      - 56,938 at global route
+   * - r05
+     - d40a68c
+     - 12
+     - ``make signoff`` from a clean clone; SIGNOFF PASS at 70aecdf on the same build
+     - +20.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 9,831
+     - 60,346 routed
+   * - r06
+     - 186b096
+     - 12
+     - routing (signals off M7), GDS, views, ``make signoff``
+     - +24.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,832
+     - 60,351 routed
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
-block and full sign-off run).
+block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
+``make signoff``, runs r05 and r06). From r05 on the area is the flow's design area (standard
+cells, taps and macros, without fill) after repair.

@@ -8,39 +8,41 @@ pass updates a Kalman-style noise estimate for all 512 bins and sends a report o
 AXI4-Stream, with a radar alert. It is a flat block on ASAP7 at 1.0 GHz with about 53,000
 standard cells and six 128x64 register-file macros.
 
-![placed layout, run r02](runs/r02_place.png)
+![routed layout, run r06: signal layers in colour, clock nets in yellow, power hidden](runs/r06_layout.png)
 
 ## Status
 
-The block is **not signed off**. The last full `signoff run` (run r04, commit 639be1b) gave
-SIGNOFF FAIL with 25 checks passed and three failed: static IR drop, one DRC rule, and
-gate-level simulation. Gate-level simulation stopped on a testbench check of bank writes made
-before reset from a random start state; with the bench of commit 8693714 it passes 24 of 24
-runs (`signoff run --only gatesim`). IR drop and DRC stand in `signoff/pending` with their
-figures, so the next full run is expected to end SIGNOFF OPEN, not PASS.
+The block is **signed off** at commit 186b096. `make signoff` (run r06, on the build of run
+r05 with routing redone) gave `SIGNOFF PASS kandy_sse: 29 passed` from `signoff run
+signoff/kandy_sse.toml`, in both modes at SS, TT and FF, and every project script of
+`flow/signoff.sh` passed, the coupling run included. `signoff/pending` is empty and has been removed.
+The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and RTL freeze).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +23.7 ps, routed, extracted | sign-off, run r04 |
-| hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+14.8 ps at SS) | sign-off, run r04 |
-| APB clock | 100 MHz, asynchronous | met; crossings listed and checked | sign-off, run r04 |
-| scan shift mode | 100 MHz | slack met in both modes | sign-off, run r04 |
-| standard cells | about 50,000 | 53,186 placed at REF_BINS 12 | runs r01, r02 |
-| outline | 1.5:1 at 46% starting utilization | 173.568 x 115.712 um die, 46.08% | run r02 |
-| SLVT share | at most 35% of cells | 8.66% of 56,614 routed cells | `flow/check_vt.tcl`, run r04 |
+| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.6 ps (shift mode +700.9 ps), routed, extracted | sign-off, run r06 |
+| hold at FF (and SS) | 8 ps uncertainty | +13.5 ps (+18.0 ps at SS) | sign-off, run r06 |
+| APB clock | 100 MHz, asynchronous | met; crossings listed and checked | sign-off, run r06 |
+| scan shift mode | 100 MHz | slack met in both modes | sign-off, run r06 |
+| standard cells | about 50,000 | 54,319 synthesized, 60,351 routed (with 8,820 repair and hold buffers) | sign-off, `flow/check_vt.tcl`, run r06 |
+| outline | 1.5:1 at 46% starting utilization | 173.184 x 115.456 um die (19,995 um²), 46.03%, fixed at RTL freeze | floorplan stage, run r05 |
+| SLVT share | at most 35% of cells | 8.09% of 60,351 cells | `flow/check_vt.tcl`, run r06 |
 | latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload` |
 | throughput | at least 3.92 bins a cycle, none dropped | 3.949, 0 dropped | bench `test=workload` |
-| reports bit-exact against the model | all runs | 12 of 12 runs pass on RTL | sign-off bench |
+| reports bit-exact against the model | all runs | 16 of 16 bench items on RTL, 24 of 24 gate-level runs | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
-| static IR drop | at most 3% per rail, 3 mW a macro | VDD 6.72%, VSS 7.28% (open) | sign-off, run r04 |
-| DRC, LVS | kit deck, no class beyond a stock block's | LVS pass; DRC 2 markers of V7.M7.EN.1 (open) | sign-off, run r04 |
-| reserved M7 tracks empty | every third track | 902 tracks empty in database, GDS and abstract | `make check-m7`, run r04 |
-| scan, 16 chains | shift through every chain | 16 chains, 6,501 flops, every bit right on the routed netlist | `tests/run_scan_shift.sh`, run r04 |
-| clock skew, insertion | | clk 89 ps skew, 229 to 318 ps at SS | `flow/clock_report.tcl`, run r04 |
+| static IR drop | at most 3% per rail, 3 mW a macro | VDD 1.00%, VSS 1.10% (7.7 mV) | sign-off, run r06 |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC pass (no judged rule broken), LVS pass (metal traced, no device deck) | sign-off, run r06 |
+| reserved M7 tracks empty | every third track | 902 tracks empty in database, GDS and abstract | `make check-m7`, run r06 |
+| coupling from the chip's M7 wires | review finding R15: slack met with every reserved track filled | func setup +24.7 ps, hold +13.5 ps; shift setup +687.0 ps, hold +14.8 ps; no clock net on M7 | `make coupling`, run r06 |
+| scan, 16 chains | shift through every chain | 16 chains, 6,501 flops, every bit right on the routed netlist | `tests/run_scan_shift.sh`, run r06 |
+| clock skew, insertion | | clk 93.3 ps skew, 225 to 319 ps insertion at SS; 60.9 ps, 140 to 201 ps at FF | `flow/clock_report.tcl`, run r06 |
 
-Figures come from the runs named; their records are in runs/. Power on the workload is
-73.3 mW (sign-off power check, run r04).
+Figures come from the runs named; their records are in runs/ (runs r05 and r06 in
+`runs/r05_signoff.rst`). Power on the workload is 73.6 mW (sign-off power check,
+run r06). The macros' timing and power views are typical only, so paths through them and the
+power and drop figures are estimates.
 
 ## Layout of the repository
 
@@ -62,28 +64,40 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-s
 the ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout, as installed.
 
 The test command is `bash .ci/run`. It runs sign-off's function checks (lock, design, bench,
-coverage, mutants), the project's own simulations at REF_BINS 12 and 24 and the four-state reset check,
-the flow through global placement with its floorplan checks, and `signoff run --early` on the
-globally placed database.
+coverage, mutants), the project's own simulations at REF_BINS 12 and 24 and the four-state
+reset check, the flow through global placement with its floorplan checks, and `signoff run
+--early` on the globally placed database.
 
-`make place` builds the flow through detailed placement under `build/`, and `make route gds
-views check-m7` continues to the routed database, the GDS, the hand-off views and the
-reserved-track check (each stage reruns only
-when the content of its inputs changes). Only `SIGNOFF PASS` from `signoff run
-signoff/kandy_sse.toml` counts as signed off.
+`make signoff` builds everything under `build/` from synthesis through placement, clock tree,
+routing and the ECO stage to the GDS and the hand-off views (GDS, LEF abstract, netlist,
+Liberty and SPEF for each corner, SDC for each mode, in `build/kandy_sse/views`), then runs
+`flow/signoff.sh`: `signoff run signoff/kandy_sse.toml` with every check, and the project's
+own scripts (scan shift, four-state reset, reserved M7 tracks, SLVT share, floorplan targets,
+clock figures, the clock-path slew guard and the coupling run). It took about 90 minutes on
+8 threads in run r05, and writes its summary to `build/kandy_sse/reports/signoff_summary.txt`. Each
+stage reruns only when the content of its inputs changes; `make route`, `make views` and
+`make pictures` stop earlier. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-- Static IR drop: VDD 6.72% and VSS 7.28% against 3%, worst at the east report macros
-  (`signoff/pending`). The grid needs more metal east of the last M9 strap.
-- DRC: two markers of V7.M7.EN.1 where the top M8 strap ends at the end of the M7 straps
-  (`signoff/pending`).
-- Hold at FF has only 5.2 ps of slack, and the tracker's gated branch arrives about 18 ps
-  early at SS.
-- `make signoff` (clean rebuild, full sign-off and every own script in one target) is not
-  written yet; the stages and scripts exist (`make route gds views check-m7`,
-  `tests/run_scan_shift.sh`, `flow/check_vt.tcl`, `flow/clock_report.tcl`).
-- Coupling from the chip's wires on the reserved M7 tracks (review finding R15) is not in any
-  slack yet; the plan gives the check that will cover it.
-- The RTL is not frozen yet.
-- One mutant survives (runs/r03_bench.rst); it changes nothing that a port or a macro pin shows.
+Nothing stands in `signoff/pending`. These limits remain, each seen in run r06 or earlier:
+
+- The register-file macros have a typical view only, so paths through them, power and IR
+  drop are estimates (sign-off notes this too).
+- Sign-off's DRC ran the kit's deck on 44 of the die's 216 windows (its own sampling; `--seed`
+  draws others). 26,198 markers in 15 rules that stock blocks also break are not judged.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- Equivalence was compared with `scan_en` = 0 only.
+- The coupling run's factors (2 for setup, 0 for hold) are a static bound for data nets.
+  On clock nets they move launch and capture alike, so the clock's share is an estimate.
+- There is no working ECO stage. An attempt to reroute a net on the reloaded routed block
+  left 57 spacing faults that the detailed router did not clear (runs/r05_signoff.rst). A
+  later ECO needs that solved first.
+- Run r06 was made with `make signoff -o build/kandy_sse/2_floorplan.odb` on r05's build,
+  because the only change before routing, the outline set as a constant, gives a
+  byte-identical floorplan database. A fully clean `make signoff` at 186b096 has not been run.
+- At SS the tracker's gated branch arrives about 20 ps before the other branches, which is
+  most of the 93 ps of skew. Sign-off's clock and port-skew checks pass.
+- One mutant survives (runs/r03_bench.rst). It changes nothing that a port or a macro pin
+  shows.
