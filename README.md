@@ -68,14 +68,14 @@ coverage, mutants), the project's own simulations at REF_BINS 12 and 24 and the 
 reset check, the flow through global placement with its floorplan checks, and `signoff run
 --early` on the globally placed database.
 
-`make signoff` builds everything under `build/` from synthesis through placement, clock tree,
-routing and the ECO stage to the GDS and the hand-off views (GDS, LEF abstract, netlist,
+`make signoff` builds everything under `build/` from synthesis through placement, clock tree
+and routing to the GDS and the hand-off views (GDS, LEF abstract, netlist,
 Liberty and SPEF for each corner, SDC for each mode, in `build/kandy_sse/views`), then runs
 `flow/signoff.sh`: `signoff run signoff/kandy_sse.toml` with every check, and the project's
 own scripts (scan shift, four-state reset, reserved M7 tracks, SLVT share, floorplan targets,
 clock figures, the clock-path slew guard and the coupling run). It took about 90 minutes on
-8 threads in run r05, and writes its summary to `build/kandy_sse/reports/signoff_summary.txt`. Each
-stage reruns only when the content of its inputs changes; `make route`, `make views` and
+8 threads in run r05, and writes its summary to
+`build/kandy_sse/reports/signoff_summary.txt`. Each stage reruns only when the content of its inputs changes; `make route`, `make views` and
 `make pictures` stop earlier. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
