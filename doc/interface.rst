@@ -324,7 +324,7 @@ Resets
      - what it does
    * - ``rst_n`` alone
      - 60 ns
-     - resets the core and its registers; the stream input ignores beats, ``m_axis_tvalid`` and ``radar_alert`` are low, a report in flight is lost. The APB side completes with ``pslverr`` high and ``prdata`` 0 every transfer whose access phase is first sampled before the fifth ``pclk`` edge after ``rst_n`` rises. After release the core runs an initialisation pass over all bank words, and a gap start counts from edge 140 on (edge 1 is the first ``clk`` edge that sees ``rst_n`` high).
+     - resets the core and its registers; the stream input ignores beats, ``m_axis_tvalid`` and ``radar_alert`` are low, a report in flight is lost. From the fourth ``clk`` edge after ``rst_n`` falls until it rises, no bank or report buffer is read or written. The APB side completes with ``pslverr`` high and ``prdata`` 0 every transfer whose access phase is first sampled before the fifth ``pclk`` edge after ``rst_n`` rises. After release the core runs an initialisation pass over all bank words, and a gap start counts from edge 140 on (edge 1 is the first ``clk`` edge that sees ``rst_n`` high).
    * - ``presetn`` alone
      - 60 ns
      - resets only the APB side: ``pready``, ``pslverr`` and ``prdata`` are low. A transfer in flight is abandoned, and a held write is discarded. After release the APB side starts no request until it has seen the last acknowledge fall. The core keeps running.

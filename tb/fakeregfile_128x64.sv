@@ -28,6 +28,7 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge rclk) begin
+    if (ren_in !== 1'b0) count_enabled_edge();
     if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
       rdata_out <= memory[raddr_in];
       read_time = $realtime;
@@ -40,6 +41,7 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge wclk) begin
+    if (wen_in !== 1'b0) count_enabled_edge();
     if ($isunknown(wen_in) || (wen_in === 1'b1 && $isunknown(waddr_in))) begin
       flag_unknown($realtime, instance_id);
       for (int i = 0; i < 128; i++) memory[i] <= 'x;

@@ -57,6 +57,13 @@ package kandy_sram_monitor_pkg;
     last_unknown_instance = instance_id;
   endfunction
 
+  // Clock edges at which some macro's read or write enable was not low, over all macros
+  longint enabled_edges = 0;
+
+  function automatic void count_enabled_edge();
+    enabled_edges++;
+  endfunction
+
   function automatic void clear_flags();
     collisions = 0;
     unknown_writes = 0;

@@ -326,6 +326,18 @@ module kandy_tb;
     return 1;
   endfunction
 
+  // The core is in reset from at most three clk edges after rst_n falls, so from edge 4 on
+  // no macro is read or written until rst_n rises. Each macro model counts the edges at
+  // which its read or write enable was not low; this process, at each falling clk edge,
+  // judges the rising edge before it.
+  longint enabled_edges_seen = 0;
+
+  always @(negedge clk) begin : reset_idle_monitor
+    if (!rst_n && core_low_edges >= 4 && kandy_sram_monitor_pkg::enabled_edges != enabled_edges_seen)
+      fail($sformatf("macro read or write enabled at edge %0d after rst_n fell", core_low_edges));
+    enabled_edges_seen = kandy_sram_monitor_pkg::enabled_edges;
+  end
+
   always @(posedge clk) begin : edge_monitor
     logic valid;
     logic [127:0] data;

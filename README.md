@@ -30,7 +30,7 @@ The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and
 | latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload` |
 | throughput | at least 3.92 bins a cycle, none dropped | 3.949, 0 dropped | bench `test=workload` |
 | reports bit-exact against the model | all runs | 16 of 16 bench items on RTL, 24 of 24 gate-level runs | sign-off bench, gatesim |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
 | static IR drop | at most 3% per rail, 3 mW a macro | VDD 1.00%, VSS 1.10% (7.7 mV) | sign-off, run r06 |
 | DRC, LVS | kit deck, no class beyond a stock block's | DRC pass (no judged rule broken), LVS pass (metal traced, no device deck) | sign-off, run r06 |
@@ -99,5 +99,3 @@ Nothing stands in `signoff/pending`. These limits remain, each seen in run r06 o
   byte-identical floorplan database. A fully clean `make signoff` at 186b096 has not been run.
 - At SS the tracker's gated branch arrives about 20 ps before the other branches, which is
   most of the 93 ps of skew. Sign-off's clock and port-skew checks pass.
-- One mutant survives (runs/r03_bench.rst). It changes nothing that a port or a macro pin
-  shows.
