@@ -55,5 +55,8 @@ Mutant survivors of the first draw and what became of them:
      - survives. It causes one accumulator write two edges after reset ends, in the same
        cycle as an initialisation write, which has priority and a full mask, so neither the
        ports nor the macro pins change. No test can see it.
+       (This was wrong: the mutant also holds the banks' read enable high throughout
+       reset. The bench now judges that no macro is accessed during core reset, and
+       catches it; see runs/r07_signoff.rst.)
 
 Not covered here: gate-level simulation, which needs the final netlist.
