@@ -2,12 +2,13 @@
 # Sign-off's DRC alone, once for each seed given, on the built GDS. Sign-off checks a
 # sample of the die's windows in each run and --seed draws another; the union of the
 # draws is counted by flow/drc_windows.py. Fails unless every run passes drc, and the
-# count runs. DRC_PARALLEL runs go side by side, each on THREADS cores.
+# count runs. DRC_PARALLEL runs go side by side, each on THREADS cores, and write under
+# DRC_OUT, which is emptied first.
 #     DRC_SEEDS="2 3 4" DRC_PARALLEL=2 THREADS=3 bash flow/drc_draws.sh
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/kandy_sse/drc_draws
+out=${DRC_OUT:-build/kandy_sse/drc_draws}
 export threads=${THREADS:-3}
 seeds=${DRC_SEEDS:?set DRC_SEEDS}
 parallel=${DRC_PARALLEL:-2}
