@@ -85,9 +85,21 @@ Cells are placed standard cells without taps, fill and macros.
      - 0
      - 9,832
      - 60,351 routed
+   * - r07
+     - b5b5083, then 9142879
+     - 12
+     - fully clean ``make signoff``; routed database byte-identical to r06's
+     - +24.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,832
+     - 60,351 routed
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
-``make signoff``, runs r05 and r06). From r05 on the area is the flow's design area (standard
+``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
+the last mutant, sign-off's DRC on more windows). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.

@@ -12,10 +12,13 @@ standard cells and six 128x64 register-file macros.
 
 ## Status
 
-The block is **signed off** at commit 186b096. `make signoff` (run r06, on the build of run
-r05 with routing redone) gave `SIGNOFF PASS kandy_sse: 29 passed` from `signoff run
-signoff/kandy_sse.toml`, in both modes at SS, TT and FF, and every project script of
-`flow/signoff.sh` passed, the coupling run included. `signoff/pending` is empty and has been removed.
+The block is **signed off**. A fully clean `make signoff` (run r07, a fresh clone of
+b5b5083 and an empty build, 95 minutes on 8 threads) gave `SIGNOFF PASS kandy_sse: 29 passed`
+from `signoff run signoff/kandy_sse.toml`, in both modes at SS, TT and FF, and every project
+script of `flow/signoff.sh` passed, the coupling run included. Its routed database is
+byte-identical to run r06's, so the figures below hold for both. The same build, continued at
+commit 9142879 (bench and documents changed, no layout input), passed `make signoff` again
+with the last mutant caught. `signoff/pending` is empty and has been removed.
 The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and RTL freeze).
 
 | target | specification | measured | source |
@@ -30,17 +33,17 @@ The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and
 | latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload` |
 | throughput | at least 3.92 bins a cycle, none dropped | 3.949, 0 dropped | bench `test=workload` |
 | reports bit-exact against the model | all runs | 16 of 16 bench items on RTL, 24 of 24 gate-level runs | sign-off bench, gatesim |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, run r07 at 9142879 |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off coverage |
 | static IR drop | at most 3% per rail, 3 mW a macro | VDD 1.00%, VSS 1.10% (7.7 mV) | sign-off, run r06 |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC pass (no judged rule broken), LVS pass (metal traced, no device deck) | sign-off, run r06 |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC pass (no judged rule broken) in 25 draws covering 178 of 216 windows; LVS pass (metal traced, no device deck) | sign-off, runs r06 and r07, `make drc-draws` |
 | reserved M7 tracks empty | every third track | 902 tracks empty in database, GDS and abstract | `make check-m7`, run r06 |
 | coupling from the chip's M7 wires | review finding R15: slack met with every reserved track filled | func setup +24.7 ps, hold +13.5 ps; shift setup +687.0 ps, hold +14.8 ps; no clock net on M7 | `make coupling`, run r06 |
 | scan, 16 chains | shift through every chain | 16 chains, 6,501 flops, every bit right on the routed netlist | `tests/run_scan_shift.sh`, run r06 |
 | clock skew, insertion | | clk 93.3 ps skew, 225 to 319 ps insertion at SS; 60.9 ps, 140 to 201 ps at FF | `flow/clock_report.tcl`, run r06 |
 
 Figures come from the runs named; their records are in runs/ (runs r05 and r06 in
-`runs/r05_signoff.rst`). Power on the workload is 73.6 mW (sign-off power check,
+`runs/r05_signoff.rst`, run r07 in `runs/r07_signoff.rst`). Power on the workload is 73.6 mW (sign-off power check,
 run r06). The macros' timing and power views are typical only, so paths through them and the
 power and drop figures are estimates.
 
@@ -73,19 +76,23 @@ and routing to the GDS and the hand-off views (GDS, LEF abstract, netlist,
 Liberty and SPEF for each corner, SDC for each mode, in `build/kandy_sse/views`), then runs
 `flow/signoff.sh`: `signoff run signoff/kandy_sse.toml` with every check, and the project's
 own scripts (scan shift, four-state reset, reserved M7 tracks, SLVT share, floorplan targets,
-clock figures, the clock-path slew guard and the coupling run). It took about 90 minutes on
-8 threads in run r05, and writes its summary to
+clock figures, the clock-path slew guard and the coupling run). It took 95 minutes on
+8 threads in run r07, and writes its summary to
 `build/kandy_sse/reports/signoff_summary.txt`. Each stage reruns only when the content of its inputs changes; `make route`, `make views` and
-`make pictures` stop earlier. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+`make pictures` stop earlier. `make drc-draws` runs sign-off's DRC alone on more samples of
+the die's windows (`DRC_SEEDS`, eight by default, about an hour) and counts the windows
+covered. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These limits remain, each seen in run r06 or earlier:
+Nothing stands in `signoff/pending`. These limits remain, each seen in run r07 or earlier:
 
 - The register-file macros have a typical view only, so paths through them, power and IR
   drop are estimates (sign-off notes this too).
-- Sign-off's DRC ran the kit's deck on 44 of the die's 216 windows (its own sampling; `--seed`
-  draws others). 26,198 markers in 15 rules that stock blocks also break are not judged.
+- Sign-off's DRC runs the kit's deck on 44 of the die's 216 windows a run (its own sampling;
+  `--seed` draws others). Over 25 draws (`make drc-draws`, run r07) it covered 178 windows, all
+  passing; 38 windows had no DRC. About 26,000 markers a draw lie in 15 or 16 rules that stock
+  blocks also break, and are not judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - Equivalence was compared with `scan_en` = 0 only.
@@ -94,8 +101,5 @@ Nothing stands in `signoff/pending`. These limits remain, each seen in run r06 o
 - There is no working ECO stage. An attempt to reroute a net on the reloaded routed block
   left 57 spacing faults that the detailed router did not clear (runs/r05_signoff.rst). A
   later ECO needs that solved first.
-- Run r06 was made with `make signoff -o build/kandy_sse/2_floorplan.odb` on r05's build,
-  because the only change before routing, the outline set as a constant, gives a
-  byte-identical floorplan database. A fully clean `make signoff` at 186b096 has not been run.
 - At SS the tracker's gated branch arrives about 20 ps before the other branches, which is
   most of the 93 ps of skew. Sign-off's clock and port-skew checks pass.
