@@ -57,6 +57,6 @@ Mutant survivors of the first draw and what became of them:
        ports nor the macro pins change. No test can see it.
        (This was wrong: the mutant also holds the banks' read enable high throughout
        reset. The bench now judges that no macro is accessed during core reset, and
-       catches it; see runs/r07_signoff.rst.)
+       catches it; see the record of run r07.)
 
 Not covered here: gate-level simulation, which needs the final netlist.

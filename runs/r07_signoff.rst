@@ -3,7 +3,7 @@ r07: a fully clean ``make signoff``, the last mutant, and more DRC windows
 
 Run r07 is ``make signoff`` on a fresh clone of commit b5b5083 with an empty build
 folder, on 8 threads, from synthesis on. Runs r05 and r06 had shared one build, with the
-floorplan stage held back in r06 (runs/r05_signoff.rst), so this is the first
+floorplan stage held back in r06 (record of runs r05 and r06), so this is the first
 ``make signoff`` at the routed flow's final settings that rebuilt every stage.
 
 Stage times (``build/kandy_sse/logs/stage_times.txt``; two sign-off DRC runs shared the
@@ -45,7 +45,7 @@ The whole run took 95 minutes. Its result:
   hold +13.5 ps at FF (+18.0 ps at SS), IR drop 1.10% (7.7 mV), power 73.6 mW, 60,351 routed
   cells, 8.09% SLVT, clk skew 93.3 ps at SS and 60.9 ps at FF, 902 reserved M7 tracks
   empty, and the coupling run's +24.7 / +13.5 ps (func) and +687.0 / +14.8 ps (shift). The
-  worst paths and pictures are those of runs/r05_signoff.rst.
+  worst paths and pictures are those of the record of runs r05 and r06.
 
 The last mutant
 ---------------
@@ -133,4 +133,4 @@ Not checked, or estimates
 * LVS traced metal to the cells' pins, with no device deck (ASAP7 has none).
 * Equivalence was compared with ``scan_en`` = 0 only.
 * The crossings check did not search the shift mode.
-* The coupling run's factors are no bound on clock nets (runs/r05_signoff.rst).
+* The coupling run's factors are no bound on clock nets (record of runs r05 and r06).

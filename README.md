@@ -19,7 +19,7 @@ script of `flow/signoff.sh` passed, the coupling run included. Its routed databa
 byte-identical to run r06's, so the figures below hold for both. The same build, continued at
 commit 9142879 (bench and documents changed, no layout input), passed `make signoff` again
 with the last mutant caught. `signoff/pending` is empty and has been removed.
-The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and RTL freeze).
+The RTL is frozen and the outline is fixed (the plan, sections Floorplan and RTL freeze).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -42,8 +42,8 @@ The RTL is frozen and the outline is fixed (doc/plan.rst, sections Floorplan and
 | scan, 16 chains | shift through every chain | 16 chains, 6,501 flops, every bit right on the routed netlist | `tests/run_scan_shift.sh`, run r06 |
 | clock skew, insertion | | clk 93.3 ps skew, 225 to 319 ps insertion at SS; 60.9 ps, 140 to 201 ps at FF | `flow/clock_report.tcl`, run r06 |
 
-Figures come from the runs named; their records are in runs/ (runs r05 and r06 in
-`runs/r05_signoff.rst`, run r07 in `runs/r07_signoff.rst`). Power on the workload is 73.6 mW (sign-off power check,
+Figures come from the runs named; their records are in runs/ (one record for runs r05 and r06,
+one for run r07). Power on the workload is 73.6 mW (sign-off power check,
 run r06). The macros' timing and power views are typical only, so paths through them and the
 power and drop figures are estimates.
 
@@ -99,7 +99,7 @@ Nothing stands in `signoff/pending`. These limits remain, each seen in run r07 o
 - The coupling run's factors (2 for setup, 0 for hold) are a static bound for data nets.
   On clock nets they move launch and capture alike, so the clock's share is an estimate.
 - There is no working ECO stage. An attempt to reroute a net on the reloaded routed block
-  left 57 spacing faults that the detailed router did not clear (runs/r05_signoff.rst). A
+  left 57 spacing faults that the detailed router did not clear (record of runs r05 and r06). A
   later ECO needs that solved first.
 - At SS the tracker's gated branch arrives about 20 ps before the other branches, which is
   most of the 93 ps of skew. Sign-off's clock and port-skew checks pass.
