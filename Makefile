@@ -189,5 +189,45 @@ hold-drift: $(DESIGN_BUILD)/6_final.odb
 coupling: $(DESIGN_BUILD)/6_final.odb
 	$(TIMED) $(OPENROAD) flow/coupling.tcl 2>&1 | tee $(LOGS)/coupling.log
 
+# Version 1.1: the ALERT_BIN register as a functional ECO on release 1.0's routed block.
+# Release 1.0's sources stay as they are. The patch set under eco/alert_bin applies to
+# a copy of rtl/, model/ and tb/, which is synthesised on its own for equivalence and
+# gives the names of the new registers.
+ECO := alert_bin
+ECO_BUILD := $(BUILD)/kandy_sse_$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_ORFS_WORK := $(abspath $(BUILD)/orfs_$(ECO))
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(ECO_LOGS)/stage_times.txt
+ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v)
+ECO_SYNTH_INPUTS := $(ECO_SOURCE_INPUTS) eco/$(ECO)/design.json flow/config.mk $(FUNC_SDC)
+ECO_SYNTH_SETTINGS := $(DONT_USE)
+
+.PHONY: eco-source eco-synth
+
+$(ECO_STAMPS)/%.sha: FORCE
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); echo '$($(shell echo $* | tr a-z A-Z)_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-source: $(ECO_SOURCE)/applied
+$(ECO_SOURCE)/applied: $(ECO_STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
+	touch $@
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/applied $(ECO_STAMPS)/eco_synth.sha
+	$(ECO_TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))'))" \
+	  clean_synth synth 2>&1 | tee $(ECO_LOGS)/1_synth.log
+	cp $(ECO_ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
+	cp $(ECO_ORFS_WORK)/reports/asap7/kandy_sse/base/synth_stat.txt $(ECO_BUILD)/1_synth_stat.txt
+
 clean-flow:
 	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)

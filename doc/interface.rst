@@ -170,6 +170,19 @@ When ``ALERT_LEVEL`` is not zero and a bin's ``C`` is at least ``ALERT_LEVEL``, 
 sets ``radar_alert``. It stays set until software writes 1 to ``STATUS.ALERT``. A set by
 the pass wins over a clear in the same cycle.
 
+``ALERT_BIN`` (new in version 1.1) tells software where the alert came from. The pass sets
+the alert word by word, one report word ``a`` (bins ``4a`` to ``4a+3``) a cycle. At the edge
+at which a word sets ``radar_alert`` while it is low, or sets it in the cycle of a clear,
+``ALERT_BIN`` takes the lowest bin ``4a+j`` of that word whose ``C`` reached
+``ALERT_LEVEL``, and that bin's ``min(C, 15)`` as its report word gives it. Later words
+and later passes leave it alone while the alert stays set, so it names the lowest
+alerting bin of the first pass that alerted since the last clear. A clear that no set
+meets zeroes it at the edge at which ``radar_alert`` falls, and a core reset zeroes it.
+A flagged gap's pass sets no alert and leaves it alone. A dropped report does not stop
+the capture. For example, with ``ALERT_LEVEL`` = 4 and a first alerting word 127 whose
+lanes 0 to 2 stay below 4 and whose lane 3 holds ``C`` = 20, ``ALERT_BIN`` reads
+``0x0000_9FFF``: bin 511, count 15 and the alert bit.
+
 After a core reset every bin holds ``x = 0``, ``P = 0xFFF``, ``S = 0`` and ``C = 0``.
 
 Gaps, timing and drops
@@ -235,8 +248,8 @@ read as 0 and ignore writes. An access to an address not listed completes with
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4B5301nn``
-     - bits 7:0 ``REF_BINS`` (``nn``), bits 15:8 version 1, bits 31:16 ``0x4B53``
+     - ``0x4B5302nn``
+     - bits 7:0 ``REF_BINS`` (``nn``), bits 15:8 version 2 (version 1 in release 1.0), bits 31:16 ``0x4B53``
    * - 0x004
      - ``RANK``
      - RW
@@ -287,6 +300,11 @@ read as 0 and ignore writes. An access to an address not listed completes with
      - RO, write clears
      - 0
      - bits 15:0, reports written into a buffer, saturating
+   * - 0x02C
+     - ``ALERT_BIN``, new in version 1.1
+     - RO
+     - 0
+     - bits 8:0 bin of the first alert since the last clear, bits 12:9 its count ``min(C, 15)``, bit 15 reads ``radar_alert``; see Tracker pass
    * - 0x100 + 4i
      - ``GAIN[i]``, i = 0 to 31
      - RW, held
