@@ -44,3 +44,54 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name kandy_sse_$corner -cell_name kandy_sse $views/kandy_sse_$corner.lib
 file delete $model_sdc
+
+# Supply pins
+# write_timing_model gives VDD and VSS as plain inputs, which chip-level timing takes
+# for unconstrained signals. They become pg_pins, and the library gets the voltage map
+# and operating conditions of the kit's Liberty at this corner.
+set kit_lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${process}_nldm_2*]] 0]
+set kit [open $kit_lib]
+if {[file extension $kit_lib] eq ".gz"} {
+  zlib push gunzip $kit
+}
+set kit_header ""
+while {[gets $kit line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+  append kit_header $line "\n"
+}
+close $kit
+set pattern {\n(\s*operating_conditions\s*\([^\n]*\{[^\}]*\}\n\s*default_operating_conditions[^\n]*)\n}
+if {![regexp $pattern $kit_header -> conditions]} {
+  utl::error FLW 901 "no operating conditions in $kit_lib"
+}
+
+# Model rewrite
+set model [open $views/kandy_sse_$corner.lib]
+set text [read $model]
+close $model
+set supply_lines {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set use [$bterm getSigType]
+  if {$use ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![regexp "\n\\s*(voltage_map\\s*\\(\\s*$name\\s*,\[^\n\]*)\n" $kit_header -> map]} {
+    utl::error FLW 902 "$kit_lib has no voltage for $name"
+  }
+  lappend supply_lines "  $map"
+  set type [dict get {POWER primary_power GROUND primary_ground} $use]
+  set pg_pin "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }"
+  if {[regsub -all "\\mpin\\(\"$name\"\\) \\{\[^\{\}\]*\\}" $text $pg_pin text] != 1} {
+    utl::error FLW 903 "the timing model has no single pin $name"
+  }
+}
+lappend supply_lines $conditions
+
+# The supplies follow the nominal conditions in the library header.
+set position [string first "nom_voltage" $text]
+if {$position < 0} {
+  utl::error FLW 904 "the timing model has no nom_voltage"
+}
+set position [string first "\n" $text $position]
+set text [string replace $text $position $position "\n[join $supply_lines \n]\n"]
+set model [open $views/kandy_sse_$corner.lib w]
+puts -nonewline $model $text
+close $model
