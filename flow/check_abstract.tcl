@@ -62,7 +62,7 @@ puts "RESULT abstract [format %.3f [expr {[$abstract getWidth] / double($units)}
   supplies [dict keys $supplies]; netlist [dict size $ports] ports, [llength [$block getInsts]] instances"
 
 # Liberty models against the abstract
-# write_timing_model gives the block's supply ports as ordinary inputs without timing.
+# The supplies are pg_pins, which the reader keeps apart from the signal pins.
 foreach corner {slow fast} {
   read_liberty $views/kandy_sse_$corner.lib
   set model {}
@@ -78,15 +78,14 @@ foreach corner {slow fast} {
       lappend problems "$name is $direction in the abstract and [dict get $model $name] in the $corner model"
     }
   }
-  set extra {}
   dict for {name direction} $model {
     if {[dict exists $supplies $name]} {
-      lappend extra $name
+      lappend problems "supply $name is a signal pin ([string tolower $direction]) in the $corner model"
     } elseif {![dict exists $pins $name]} {
       lappend problems "$corner model pin $name is not an abstract pin"
     }
   }
-  puts "RESULT $corner model [dict size $model] pins; supplies listed as inputs: $extra"
+  puts "RESULT $corner model [dict size $model] signal pins"
 }
 
 foreach problem $problems {

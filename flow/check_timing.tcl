@@ -32,6 +32,18 @@ link_design kandy_sse
 read_spef $views/kandy_sse_$corner.spef
 read_sdc $views/kandy_sse_${mode}_$corner.sdc
 
+# Block model
+# The chip's timing reads the block through its Liberty. The model is read after the
+# netlist is linked, so the flat timing below does not use it.
+read_liberty $views/kandy_sse_$corner.lib
+set conditions [[sta::find_liberty kandy_sse_$corner] default_operating_conditions]
+if {$conditions eq "NULL"} {
+  lappend problems "the $corner model has no default operating conditions"
+} else {
+  puts [format "RESULT %-5s %-4s model kandy_sse_$corner read, operating at %.2f V, %.0f C" $mode \
+    $corner [$conditions voltage] [$conditions temperature]]
+}
+
 # Parasitics
 # A driver whose net has no load has nothing to annotate. Clock-tree dummy loads and
 # unread inputs are such drivers, and are counted apart.

@@ -51,6 +51,7 @@ manifest() {
 step manifest manifest
 step abstract openroad -no_init -threads "$threads" -exit flow/check_abstract.tcl
 step gds "${PYTHON_EXE:-python3}" flow/check_gds.py "$CHECK_VIEWS/kandy_sse.gds" "$CHECK_VIEWS/kandy_sse.lef"
+step liberty "${PYTHON_EXE:-python3}" flow/check_liberty.py "$CHECK_VIEWS"
 
 # The four timing sessions share the threads.
 timing_threads=$(( threads / 4 > 0 ? threads / 4 : 1 ))
@@ -63,7 +64,7 @@ done
 wait
 
 # Excerpt for the run record
-names="manifest abstract gds timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast"
+names="manifest abstract gds liberty timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast"
 {
   echo "check-views on $CHECK_VIEWS"
   echo
@@ -82,5 +83,5 @@ names="manifest abstract gds timing_func_slow timing_func_fast timing_shift_slow
 cat "$excerpt"
 
 passed=$(cat "$logs"/*.result | grep -c ' pass ')
-echo "$passed of 7 read-back steps passed"
-[ "$passed" -eq 7 ]
+echo "$passed of 8 read-back steps passed"
+[ "$passed" -eq 8 ]
