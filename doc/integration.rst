@@ -353,8 +353,12 @@ unmatched object and no unannotated net. In ``func`` mode its slacks equal sign-
 
 The GDS holds the macros as empty cells, because the kit has no layout for
 ``fakeregfile_128x64``. The Liberty views have no typical corner and no driving cell on the
-inputs, and list ``VDD`` and ``VSS`` as plain inputs. One extraction rule set serves both
-corners, so the two SPEF files differ only in their date.
+inputs. ``VDD`` and ``VSS`` are power and ground pins (``pg_pin``) there, with the voltage map
+and operating conditions of the kit's Liberty at that corner, so chip-level timing does not
+take them for unconstrained inputs. The views of run r09 still list them as plain inputs.
+``make check-views`` fails if either Liberty gives a supply as a signal pin, lacks its
+``pg_pin`` or voltage map, or gives a voltage or operating condition other than the kit's.
+One extraction rule set serves both corners, so the two SPEF files differ only in their date.
 
 The register-file macros have a typical view only, which their timing at SS and FF uses with a
 10% derate. Paths through the macros, the power and the IR drop are therefore estimates.

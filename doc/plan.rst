@@ -972,8 +972,9 @@ views, then runs ``flow/signoff.sh``, which runs every check of
      - fails if the SDC limits clock-path slew (see above)
    * - ``views``
      - the hand-off views read back with the kit's files alone (``flow/check_views.sh``):
-       the manifest's checksums, the abstract against the netlist, the GDS, and each mode
-       and corner timed from the Liberty, netlist, SPEF and hand-off SDC
+       the manifest's checksums, the abstract against the netlist, the GDS, the Liberty
+       supply pins and voltages against the abstract and the kit's Liberty of each corner,
+       and each mode and corner timed from the Liberty, netlist, SPEF and hand-off SDC
 
 Each step writes a log under ``build/kandy_sse/logs`` and a line of
 ``build/kandy_sse/reports/signoff_summary.txt``. A miss stands in ``signoff/pending`` with
