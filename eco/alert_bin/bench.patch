@@ -1,7 +1,7 @@
 ALERT_BIN register, version 1.1: testbench changes against release 1.0
 
 diff --git a/tb/kandy_tb.sv b/tb/kandy_tb.sv
-index c4aac88..39aee61 100644
+index c4aac88..465c223 100644
 --- a/tb/kandy_tb.sv
 +++ b/tb/kandy_tb.sv
 @@ -230,6 +230,15 @@ module kandy_tb;
@@ -15,7 +15,7 @@ index c4aac88..39aee61 100644
 +  longint alert_fall_edge = -1;
 +  bit alert_exact = 1'b0;
 +  int clear_latency = 0;
-+  longint launch_edge = -1;
++  longint apb_taken_edge = -1;
 +
    // Bank write bookkeeping
    bit strict_writes = 1'b0;
@@ -62,12 +62,12 @@ index c4aac88..39aee61 100644
          if (!presetn) break;
 +
 +        // The APB side takes the transfer here. Once the crossing has been measured,
-+        // a STATUS.ALERT clear is handed to the model with the edge at which it
-+        // reaches the core.
++        // a STATUS.ALERT clear is handed to the model with the edge at which it acts
++        // on the alert.
 +        if (waited == 0 && model != null) begin
-+          launch_edge = model.edge_count;
++          apb_taken_edge = model.edge_count;
 +          if (write && clear_latency > 0 && {address[11:2], 2'b00} == ADDR_STATUS && data[0])
-+            model.schedule_clear(launch_edge + clear_latency);
++            model.schedule_clear(apb_taken_edge + clear_latency);
 +        end
          if (pready === 1'b1) begin
            read_data = prdata;
@@ -212,7 +212,7 @@ index c4aac88..39aee61 100644
 +      if (model.alert_lag < 0 || model.alert_lag > 7)
 +        fail($sformatf("radar_alert rose %0d edges after its word's pass slot", model.alert_lag));
 +      reg_write(ADDR_STATUS, 32'h1);
-+      taken_to_fall = alert_fall_edge - launch_edge;
++      taken_to_fall = alert_fall_edge - apb_taken_edge;
 +      if (taken_to_fall < 2 || taken_to_fall > 5) begin
 +        fail($sformatf("radar_alert fell %0d edges after the APB side took the STATUS.ALERT clear",
 +                       taken_to_fall));
@@ -224,7 +224,7 @@ index c4aac88..39aee61 100644
 +               model.alert_lag, clear_latency);
 +    endtask
 +
-+    // A STATUS.ALERT clear that reaches the core at one of the ten edges up to `target`.
++    // A STATUS.ALERT clear that acts on the alert at one of the ten edges up to `target`.
 +    // Just after a pclk edge the transfer is taken two pclk edges on, 19 clk edges
 +    // after the last one seen.
 +    task automatic clear_alert_near(longint target);
@@ -238,9 +238,9 @@ index c4aac88..39aee61 100644
 +      apb_transfer(1'b1, ADDR_STATUS, 32'h1, read_data, error, completed);
 +      apb_busy = 1'b0;
 +      if (!completed || error) fail("timed STATUS.ALERT clear failed");
-+      if (launch_edge + clear_latency > target || launch_edge + clear_latency < target - 9)
-+        fail($sformatf("timed clear reached the core at edge %0d, outside %0d to %0d",
-+                       launch_edge + clear_latency, target - 9, target));
++      if (apb_taken_edge + clear_latency > target || apb_taken_edge + clear_latency < target - 9)
++        fail($sformatf("timed clear acted at edge %0d, outside %0d to %0d",
++                       apb_taken_edge + clear_latency, target - 9, target));
 +    endtask
 +
 +    // Pass slot of word a after the last gap end, in the model's edges
@@ -358,7 +358,7 @@ index c4aac88..39aee61 100644
 +        meetings = model.set_clear_meetings;
 +        clear_alert_near(word_edge(target));
 +        drain();
-+        met_word = launch_edge + clear_latency - word_edge(0);
++        met_word = apb_taken_edge + clear_latency - word_edge(0);
 +        if (model.set_clear_meetings != meetings + 1) fail("set and clear case: the clear met no set");
 +        check_alert_bin(32'h8000 | 32'((2 + met_word % 3) << 9) | 32'(4 * met_word + met_word % 4));
 +        reg_check(ADDR_STATUS);
@@ -480,8 +480,8 @@ index c4aac88..39aee61 100644
          gap_after_core_reset(300);
        end
  
-+      // presetn during a pass that captures ALERT_BIN (word 40, about 30 edges into
-+      // the reset), then during a pass that finds the alert set
++      // presetn during a pass whose word 40 captures ALERT_BIN while presetn is low,
++      // then during a pass that finds the alert set
 +      reg_write(ADDR_STATUS, 32'h1);
 +      reg_write(ADDR_ALERT_LEVEL, 32'd4);
 +      reg_write(ADDR_FRAMES, 32'd0);

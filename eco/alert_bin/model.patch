@@ -1,7 +1,7 @@
 ALERT_BIN register, version 1.1: reference model changes against release 1.0
 
 diff --git a/model/kandy_model_pkg.sv b/model/kandy_model_pkg.sv
-index 3f9fdd0..53ed0b6 100644
+index 3f9fdd0..eaa12c8 100644
 --- a/model/kandy_model_pkg.sv
 +++ b/model/kandy_model_pkg.sv
 @@ -8,6 +8,7 @@ package kandy_model_pkg;
@@ -30,8 +30,8 @@ index 3f9fdd0..53ed0b6 100644
 +
 +    // The pass sets the alert word by word, word a at edge pass_edge + alert_lag + a.
 +    // The specification leaves alert_lag to the design, so the testbench measures it
-+    // at radar_alert. A STATUS.ALERT clear is applied at clear_edge when the testbench
-+    // knows the edge at which the write reaches the core, else when the write completes.
++    // at radar_alert. A STATUS.ALERT clear is applied at clear_edge once the testbench
++    // knows the edge at which the write acts on the alert, else when the write completes.
 +    int alert_lag = 0;
 +    longint clear_edge;
 +    longint alert_set_edge [$];
