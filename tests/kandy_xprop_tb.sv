@@ -71,6 +71,7 @@ module kandy_xprop_tb;
   bit checking = 1'b0;
   int clk_cycles = 0;
   int report_words = 0;
+  bit alert_seen = 1'b0;
 
   task automatic report_unknown(string name, logic [15:0] value);
     errors++;
@@ -86,6 +87,10 @@ module kandy_xprop_tb;
       if ($isunknown(scan_out)) report_unknown("scan_out", scan_out);
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) report_unknown("m_axis_tdata", m_axis_tdata[15:0]);
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) report_words++;
+      if (checked_alert === 1'b1) alert_seen = 1'b1;
+`ifdef ALERT_BIN_REGISTERS
+      if ($isunknown(dut.u_report.alert_bin)) report_unknown("u_report.alert_bin", 16'(dut.u_report.alert_bin));
+`endif
     end
   end
 
@@ -116,14 +121,19 @@ module kandy_xprop_tb;
     pwdata = 'x;
   endtask
 
-  // One gap of F = 1 with random bins; data and sideband are unknown between beats
+  function automatic logic [31:0] noise_bin();
+    return {16'($urandom_range(0, 2046) - 1023), 16'($urandom_range(0, 2046) - 1023)};
+  endfunction
+
+  // One gap of F = 1 with random bins and a pulse in lane 3 of beat 120, so that
+  // the pass alerts; data and sideband are unknown between beats
   task automatic send_gap();
     for (int chain = 0; chain < 4; chain++) begin
       for (int beat = 0; beat < 128; beat++) begin
         @(posedge clk);
         #0.1;
         s_axis_tvalid = 1'b1;
-        s_axis_tdata = {$urandom, $urandom, $urandom, $urandom};
+        s_axis_tdata = {beat == 120 ? {16'd30000, 16'd30000} : noise_bin(), noise_bin(), noise_bin(), noise_bin()};
         s_axis_tuser = {chain == 3 && beat == 127, chain == 0 && beat == 0, beat == 0, 2'(chain)};
       end
       repeat (2) begin
@@ -151,9 +161,10 @@ module kandy_xprop_tb;
 
     fork
       begin
-        apb(1'b0, 12'h000, 32'h0);
-        apb(1'b1, 12'h004, 32'h5);
         apb(1'b1, 12'h010, 32'h1);
+        apb(1'b0, 12'h000, 32'h0);
+        apb(1'b0, 12'h02C, 32'h0);
+        apb(1'b1, 12'h004, 32'h5);
         apb(1'b0, 12'h018, 32'h0);
         apb(1'b0, 12'h030, 32'h0);
       end
@@ -172,7 +183,14 @@ module kandy_xprop_tb;
     m_axis_tready = 1'b1;
     repeat (200) @(posedge clk);
     apb(1'b0, 12'h018, 32'h0);
+    apb(1'b0, 12'h02C, 32'h0);
     apb(1'b1, 12'h018, 32'h1);
+    apb(1'b0, 12'h02C, 32'h0);
+
+`ifdef ALERT_BIN_REGISTERS
+    // The lane index needs no reset, but the pass must have loaded it
+    if ($isunknown(dut.u_tracker.result_lane)) report_unknown("u_tracker.result_lane", 16'(dut.u_tracker.result_lane));
+`endif
 
     if (unknown_writes != 0) begin
       errors++;
@@ -182,6 +200,10 @@ module kandy_xprop_tb;
     if (report_words == 0) begin
       errors++;
       $display("ERROR: no report word left the design");
+    end
+    if (!alert_seen) begin
+      errors++;
+      $display("ERROR: the pass did not raise radar_alert");
     end
     $display("checked %0d clk cycles after reset, %0d report words", clk_cycles, report_words);
     if (errors == 0) $display("XPROP PASS");
