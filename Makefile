@@ -86,6 +86,10 @@ $(DESIGN_BUILD)/4_1_stitch.odb: $(DESIGN_BUILD)/3_place.odb $(STAMPS)/stitch.sha
 $(DESIGN_BUILD)/4_cts.odb: $(DESIGN_BUILD)/4_1_stitch.odb $(STAMPS)/cts.sha
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
+# A routed database made elsewhere, such as an ECO's, is taken as it stands (ROUTED=1).
+ifeq ($(ROUTED),1)
+$(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.gds: ;
+else
 $(DESIGN_BUILD)/6_final.odb: $(DESIGN_BUILD)/4_cts.odb $(STAMPS)/route.sha
 	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
@@ -93,6 +97,7 @@ $(DESIGN_BUILD)/6_final.def: $(DESIGN_BUILD)/6_final.odb ;
 
 $(DESIGN_BUILD)/6_final.gds: $(DESIGN_BUILD)/6_final.def $(STAMPS)/gds.sha
 	$(TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(LOGS)/6_gds.log
+endif
 
 # Hand-off views: GDS, abstract, netlist, Liberty and SPEF for each corner, SDC for each
 # mode and corner, the clock arrivals behind the SDC, and the manifest, which is written
@@ -160,14 +165,21 @@ EARLY_ODB ?= $(DESIGN_BUILD)/3_place.odb
 early:
 	signoff run signoff/kandy_sse.toml --early $(EARLY_ODB)
 
-# Sign-off: every stage to GDS and the views, then the signoff command and the project's
-# own scripts. The summary is written to build/kandy_sse/reports/signoff_summary.txt.
-signoff: route gds views
-	THREADS=$(THREADS) bash flow/signoff.sh
+# Sign-off: every stage to GDS and the views, of release 1.0 and of the ECO, then the
+# signoff command and the project's own scripts on each. Both run even if the first
+# fails. The summaries are written to reports/signoff_summary.txt in each build folder.
+signoff: route gds views eco eco-views
+	status=0; \
+	THREADS=$(THREADS) bash flow/signoff.sh || status=1; \
+	THREADS=$(THREADS) SIGNOFF_CONFIG=signoff/kandy_sse_$(ECO).toml SIGNOFF_BUILD=$(ECO_BUILD) \
+	  FLOORPLAN_ODB=$(DESIGN_BUILD)/2_floorplan.odb XPROP_SOURCE=$(ECO_SOURCE) bash flow/signoff.sh || status=1; \
+	exit $$status
 
 # Release: make signoff, then sign-off's release bars, which allow nothing open
 release: signoff
 	signoff run signoff/kandy_sse.toml --release -j $(THREADS) --out $(BUILD)/signoff/release 2>&1 | tee $(LOGS)/release.log
+	signoff run signoff/kandy_sse_$(ECO).toml --release -j $(THREADS) --out $(BUILD)/signoff/release_$(ECO) 2>&1 \
+	  | tee $(ECO_LOGS)/release.log
 
 # Layout, placement and congestion pictures of the routed block. The GUI runs without a
 # display, and the larger font keeps the legend readable when a picture is shown small.
@@ -202,7 +214,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(ECO_LOGS)/stage_times.txt
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v)
-ECO_SYNTH_INPUTS := $(ECO_SOURCE_INPUTS) eco/$(ECO)/design.json flow/config.mk $(FUNC_SDC)
+ECO_SYNTH_INPUTS := eco/$(ECO)/rtl.patch $(RTL) eco/$(ECO)/design.json flow/config.mk $(FUNC_SDC)
 ECO_SYNTH_SETTINGS := $(DONT_USE)
 
 .PHONY: eco-source eco-synth
@@ -221,13 +233,43 @@ $(ECO_SOURCE)/applied: $(ECO_STAMPS)/eco_source.sha
 	touch $@
 
 eco-synth: $(ECO_BUILD)/1_synth.v
-$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/applied $(ECO_STAMPS)/eco_synth.sha
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/eco_synth.sha | $(ECO_SOURCE)/applied
 	$(ECO_TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
 	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))'))" \
 	  clean_synth synth 2>&1 | tee $(ECO_LOGS)/1_synth.log
 	cp $(ECO_ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
 	cp $(ECO_ORFS_WORK)/reports/asap7/kandy_sse/base/synth_stat.txt $(ECO_BUILD)/1_synth_stat.txt
+
+# The patch logic, mapped to the kit's cells on its own
+ECO_PATCH_INPUTS := eco/$(ECO)/patch.v flow/eco_patch.tcl
+$(ECO_BUILD)/eco_patch.v: $(ECO_STAMPS)/eco_patch.sha
+	PATCH_SOURCE=eco/$(ECO)/patch.v PATCH_TOP=kandy_eco_$(ECO) PATCH_NETLIST=$@ \
+	  yosys -q -l $(ECO_LOGS)/eco_patch.log -c flow/eco_patch.tcl > /dev/null
+
+# The ECO stage on release 1.0's routed database. That database is an input by content,
+# so that a rerouted but equal 1.0 leaves the ECO as it is.
+ECO_STAGE_INPUTS := flow/eco_$(ECO).tcl flow/eco_steps.tcl flow/eco_route.tcl flow/timing_report.tcl \
+  flow/clock_report.tcl flow/clock_sinks.tcl $(STAGE_SCRIPTS) $(DESIGN_BUILD)/6_final.odb \
+  $(DESIGN_BUILD)/4_scan_chains.tsv $(DESIGN_BUILD)/6_final.spef
+.PHONY: eco eco-views eco-check-views
+eco: $(ECO_BUILD)/6_final.gds
+$(ECO_STAMPS)/eco_stage.sha: | $(DESIGN_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_patch.v $(ECO_STAMPS)/eco_stage.sha
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(DESIGN_BUILD)/6_final.odb $(ECO_TIMED) $(OPENROAD) flow/eco_$(ECO).tcl \
+	  2>&1 | tee $(ECO_LOGS)/5_eco.log
+
+$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(STAMPS)/gds.sha
+	$(ECO_TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+# Version 1.1's views, by the same rules from the ECO's build folder
+eco-views: $(ECO_BUILD)/6_final.gds
+	$(MAKE) views DESIGN_BUILD=$(ECO_BUILD) ROUTED=1
+
+eco-check-views: eco-views
+	$(MAKE) check-views DESIGN_BUILD=$(ECO_BUILD) ROUTED=1
 
 clean-flow:
 	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)

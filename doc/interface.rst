@@ -168,7 +168,10 @@ estimate ``0x308`` with count 4 for that bin.
 
 When ``ALERT_LEVEL`` is not zero and a bin's ``C`` is at least ``ALERT_LEVEL``, the pass
 sets ``radar_alert``. It stays set until software writes 1 to ``STATUS.ALERT``. A set by
-the pass wins over a clear in the same cycle.
+the pass wins over a clear in the same cycle. Report word ``a`` sets the alert at edge
+``t_e + 22 + a`` (``t_e`` as in Gaps, timing and drops), the edge at which its bank word is
+written back, and a clearing write lowers it two edges after the edge at which the write
+reaches the core.
 
 ``ALERT_BIN`` (new in version 1.1) tells software where the alert came from. The pass sets
 the alert word by word, one report word ``a`` (bins ``4a`` to ``4a+3``) a cycle. At the edge

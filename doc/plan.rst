@@ -997,3 +997,39 @@ testbench and the sign-off configuration. Coverage (90% of lines and branches at
 the freeze (section Floorplan). A later RTL change needs a reason from a report, a
 review finding or a failing test, and the floorplan check in CI fails if the change
 moves the starting utilisation more than half a point from 46%.
+
+Version 1.1: ALERT_BIN as an ECO
+--------------------------------
+
+Version 1.1 adds the read-only ``ALERT_BIN`` register (the interface description, section
+Tracker pass), which names the bin of the first alert since the last clear. Release 1.0
+is signed off and in the chip's hands, so the change is made as a functional ECO on its
+routed database. Ports, pins, outline and the place of every release 1.0 cell stay as
+they are, and release 1.0 itself stays buildable and signed off from the same checkout.
+
+Sources
+~~~~~~~
+
+The RTL, model and testbench of release 1.0 do not change. The change is a patch set in
+``eco/alert_bin`` (``rtl.patch``, ``model.patch``, ``bench.patch``). ``make eco-source``
+applies it to a copy of ``rtl/``, ``model/`` and ``tb/`` in
+``build/kandy_sse_alert_bin/source``, and ``eco/alert_bin/design.json`` describes that copy
+to sign-off. ``make eco-synth`` synthesises the copy with release 1.0's settings. That
+netlist is the reference for equivalence, and it gives the names of the 15 new
+registers: ``u_tracker.result_lane[1:0]`` on the tracker's gated clock, which carries the
+lowest alerting lane from the product stage to the result stage with ``alert_set``, and
+``u_report.alert_bin[12:0]`` beside ``radar_alert`` on the report branch's gated clock.
+
+In the routed block, only the next-state logic of the new registers and of the 16 read
+data and error flops of the register file changes. ``eco/alert_bin/patch.v`` describes
+that logic in terms of release 1.0's register outputs (every flop drives only QN):
+
+* the lowest alerting lane, from the four ``product_alert`` flops,
+* the capture of bin and count into ``alert_bin`` when ``alert_set`` meets a low
+  ``radar_alert`` or a clear, its clear and its reset,
+* the read of word 0x00B and the version bits of ``ID``. Every read data flop takes its
+  own value back through one hold net in cycles without an access, so the new terms are
+  gated by that net. Word 0x00B no longer answers with an error.
+
+Yosys maps it to 98 LVT cells (``flow/eco_patch.tcl``). Nothing of release 1.0 is
+removed, since the old read logic still computes every other word.

@@ -1,5 +1,6 @@
 # Holds a placed Kandy-SSE database to the floorplan and scan targets.
-# The database is $CHECK_ODB; the starting utilisation is read from the floorplan database.
+# The database is $CHECK_ODB; the starting utilisation is read from the floorplan database
+# ($FLOORPLAN_ODB, by default the build's own).
 
 source flow/setup.tcl
 read_db $::env(CHECK_ODB)
@@ -24,7 +25,11 @@ proc microns {value} {
 
 # Starting utilisation, 46% within half a point
 set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+set floorplan_file $build_dir/2_floorplan.odb
+if {[info exists ::env(FLOORPLAN_ODB)]} {
+  set floorplan_file $::env(FLOORPLAN_ODB)
+}
+odb::read_db $floorplan_db $floorplan_file
 set floorplan [[$floorplan_db getChip] getBlock]
 set area 0
 foreach inst [$floorplan getInsts] {

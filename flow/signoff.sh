@@ -1,10 +1,13 @@
 #!/bin/bash
-# Sign-off of the routed kandy_sse: the signoff command, then the project's own scripts
+# Sign-off of a routed kandy_sse, release 1.0 or an ECO: the signoff command, then the
+# project's own scripts
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/kandy_sse
+config=${SIGNOFF_CONFIG:-signoff/kandy_sse.toml}
+build=${SIGNOFF_BUILD:-build/kandy_sse}
+name=$(basename "$config" .toml)
 reports=$build/reports
 logs=$build/logs
 summary=$reports/signoff_summary.txt
@@ -34,9 +37,9 @@ step() {
 signoff_run() {
   local record=()
   [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-  signoff run signoff/kandy_sse.toml -j "$threads" "${record[@]}"
+  signoff run "$config" -j "$threads" "${record[@]}"
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    build/signoff/kandy_sse/report.json
+    "build/signoff/$name/report.json"
 }
 
 # Clock tree figures come from the routing stage's report on extracted parasitics, and
@@ -68,12 +71,13 @@ clock_slew_limit() {
 # The steps call the tools directly rather than make, so that they judge the build as it
 # stands and never start a stage again.
 step signoff signoff_run
-step scan_shift bash tests/run_scan_shift.sh "$build/6_final.odb" "$build/4_scan_chains.tsv"
-step xprop bash tests/run_xprop.sh
+step scan_shift env BUILD_DIR="$build/tests/scan_shift" \
+  bash tests/run_scan_shift.sh "$build/6_final.odb" "$build/4_scan_chains.tsv"
+step xprop env BUILD_DIR="$build/tests/xprop" bash tests/run_xprop.sh ${XPROP_SOURCE:+"$XPROP_SOURCE"}
 step reserved_m7 openroad -python -no_init -exit flow/check_m7.py --odb "$build/6_final.odb" \
   --gds "$build/6_final.gds" --lef "$build/views/kandy_sse.lef"
 step slvt env CHECK_ODB="$build/6_final.odb" openroad -no_init -threads "$threads" -exit flow/check_vt.tcl
-step floorplan env BUILD_DIR="$build" CHECK_ODB="$build/6_final.odb" \
+step floorplan env BUILD_DIR="$build" CHECK_ODB="$build/6_final.odb" FLOORPLAN_ODB="${FLOORPLAN_ODB:-$build/2_floorplan.odb}" \
   openroad -no_init -threads "$threads" -exit flow/check_floorplan.tcl
 step clock_tree clock_figures
 step coupling env BUILD_DIR="$build" openroad -no_init -threads "$threads" -exit flow/coupling.tcl
