@@ -24,7 +24,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
 
-.PHONY: synth floorplan pdn scan place stitch cts route gds views check-views check-m7 ci-flow check-floorplan early signoff pictures coupling clock-map hold-drift release clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts route gds views check-views check-m7 ci-flow check-floorplan early signoff pictures coupling clock-map hold-drift eco-rehearsal release clean-flow
 
 synth: $(DESIGN_BUILD)/1_synth.v
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb
@@ -53,6 +53,7 @@ ROUTE_INPUTS := flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl flow
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/abstract.tcl flow/views.tcl $(STAGE_SCRIPTS)
 HANDOFF_INPUTS := flow/handoff_sdc.tcl constraints/kandy_sse_func.sdc constraints/kandy_sse_shift.sdc
+ECO_REHEARSAL_INPUTS := flow/eco_rehearsal.tcl flow/eco_route.tcl flow/timing_report.tcl $(STAGE_SCRIPTS)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -270,6 +271,14 @@ eco-views: $(ECO_BUILD)/6_final.gds
 
 eco-check-views: eco-views
 	$(MAKE) check-views DESIGN_BUILD=$(ECO_BUILD) ROUTED=1
+
+# Reroute rehearsal on a copy of the routed block: a clock leaf and four signal nets lose
+# their wiring and are routed again with the ECO's own steps. It fails on any routing
+# violation, open net or wire on M7, and the rehearsal's database stays beside the release.
+eco-rehearsal: $(DESIGN_BUILD)/reports/eco_rehearsal_result.txt
+
+$(DESIGN_BUILD)/reports/eco_rehearsal_result.txt: $(DESIGN_BUILD)/6_final.odb $(STAMPS)/eco_rehearsal.sha
+	$(TIMED) $(OPENROAD) flow/eco_rehearsal.tcl 2>&1 | tee $(LOGS)/eco_rehearsal.log
 
 clean-flow:
 	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)
