@@ -123,8 +123,30 @@ proc eco_reroute {nets drc_report} {
   }
   global_route -end_incremental
 
+  # On a routed block the router checks every kept wire again, and it holds the pin vias
+  # of the clock trunks to the double spacing of the tree's non-default rule, which
+  # their first route did not. That flagged 73 spacing faults against the rails on
+  # release 1.0, and the repair iterations then rerouted every trunk. The rule is taken
+  # off the kept nets for the route and put back after it. A rerouted net keeps its rule.
+  set rerouted [dict create]
+  foreach net $nets {
+    dict set rerouted [$net getName] 1
+  }
+  set kept_rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+      lappend kept_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 76 "non-default rule taken off [expr {[llength $kept_rules] / 2}] kept nets for the route"
+
   file delete $drc_report
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
