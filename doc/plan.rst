@@ -1020,8 +1020,8 @@ registers: ``u_tracker.result_lane[1:0]`` on the tracker's gated clock, which ca
 lowest alerting lane from the product stage to the result stage with ``alert_set``, and
 ``u_report.alert_bin[12:0]`` beside ``radar_alert`` on the report branch's gated clock.
 
-In the routed block, only the next-state logic of the new registers and of the 16 read
-data and error flops of the register file changes. ``eco/alert_bin/patch.v`` describes
+In the routed block, only the next-state logic of the new registers and of 15 flops of
+the register file's response (read data bits 12 to 0 and 15, and the error flag) changes. ``eco/alert_bin/patch.v`` describes
 that logic in terms of release 1.0's register outputs (every flop drives only QN):
 
 * the lowest alerting lane, from the four ``product_alert`` flops,
@@ -1033,3 +1033,57 @@ that logic in terms of release 1.0's register outputs (every flop drives only QN
 
 Yosys maps it to 98 LVT cells (``flow/eco_patch.tcl``). Nothing of release 1.0 is
 removed, since the old read logic still computes every other word.
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs ``flow/eco_alert_bin.tcl`` on release 1.0's routed database and writes
+``build/kandy_sse_alert_bin``. In order, it
+
+* records the clock arrival of every register and the slack of every endpoint at both
+  corners, on release 1.0's extracted parasitics,
+* opens the block with the reroute steps of ``flow/eco_route.tcl``: the fill comes out,
+  every placed cell is locked, and incremental global routing starts,
+* adds the 15 registers as SDFHx1 scan flops under the names of the patched RTL's
+  synthesis, and the 98 patch cells, and connects them to release 1.0's nets by query
+  (register outputs by register name, the reset net that ``radar_alert``'s own logic
+  reads, and the one hold net that all response flops share),
+* hangs the flops of each branch on a new BUFx4 leaf buffer, fed from the net that feeds
+  the leaf buffer of ``u_tracker.alert_set`` or ``u_report.radar_alert``, so that the
+  only change to release 1.0's tree is one buffer input on each of those nets,
+* puts the new flops of each branch into the scan chain right after that flop, and
+  writes the new chain table,
+* places each new cell at the mean place of the release 1.0 pins on its nets and lets
+  detailed placement move the new cells alone,
+* runs ``repair_design`` with every release 1.0 instance and net set don't-touch, and
+  mends hold at the new and rewired register inputs with buffers ahead of the pin until
+  the placement estimate at FF clears 20 ps,
+* reroutes the new and touched nets, puts the fill back and reconnects the supplies,
+  and fails on any router violation, open net or wire above M6,
+* extracts, times, and records arrivals and slacks again for ``flow/eco_compare.py``.
+
+Repair targets 20 ps, 5 ps above the flow's hold margin, because the placement estimate
+of hold at FF came out up to 10.8 ps above the extracted slack in run r09 (``make
+hold-drift``), against the 7 ps that the flow's margin allows after global routing.
+``repair_timing`` is not used. It works on every endpoint of the block, and on the first
+trial its setup moves tried to rewire release 1.0's scan-enable nets.
+
+Bounds
+~~~~~~
+
+The ECO's sign-off configuration (``signoff/kandy_sse_alert_bin.toml``) includes the same
+locked limits, takes the patched RTL's synthesis as the reference for equivalence, and
+holds ports, pins, pin order, outline and placement to release 1.0's routed database in
+its ``[frozen]`` table. Its goals bound what the change may cost, from the change itself:
+
+* cells moved: 0, since only new cells are placed.
+* cells added: at most 170. The change itself is 115 cells (98 patch cells, 15 flops,
+  2 clock buffers). It has 47 new or rewired register inputs (the D and scan inputs of
+  the 15 new flops, the D pins of the 14 read data flops and the error flop whose next
+  state changes, and the scan inputs of the two flops that now follow the new ones).
+  One hold buffer each is allowed for, and 8 cells for slew repair. Release 1.0 needed
+  0.53 hold buffers a flop.
+* nets rerouted: at most 234. The edit makes or touches 179 nets (the new cells' nets
+  and the response flops' old next-state nets), and each of the 55 repair cells allowed
+  above brings one more. The rehearsal rerouted five nets and changed no other, so no
+  allowance is made for neighbours moved by the router.

@@ -28,6 +28,9 @@ foreach corner {slow fast} {
 }
 eco_snapshot $reports/eco_before
 
+# Fill out, every placed cell locked, incremental global routing open
+eco_open
+
 # Names and helpers
 
 # The database keeps the netlist's brackets in instance names escaped.
@@ -369,8 +372,7 @@ close $chain_file
 
 # Placement
 # Each new cell goes to the mean place of the release 1.0 pins on its nets, then the
-# clock buffers to the mean of their flops. Fill is taken out around those places only,
-# and detailed placement moves the new cells alone.
+# clock buffers to the mean of their flops. Detailed placement moves the new cells alone.
 set new_cells [concat $new_flops $patch_cells]
 proc mean_place {inst} {
   set xs {}
@@ -427,8 +429,11 @@ foreach buffer $clock_buffers {
   $buffer setPlacementStatus PLACED
 }
 set new_cells [concat $new_cells $clock_buffers]
+foreach inst $new_cells {
+  snap_to_row $inst
+}
 
-eco_place $new_cells
+eco_place
 write_stage 5_eco_placed
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   exit
@@ -492,7 +497,29 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
 }
 
 # Routing and fill
-eco_finish $touched_nets $build_dir 6_final
+set violations [eco_reroute $touched_nets $reports/5_route_drc.rpt]
+write_stage 6_final
+write_def $build_dir/6_final.def
+
+# Route checks: the router's report, nets changed, open nets and wires above M6
+set changed [eco_changed_nets]
+set changed_file [open $reports/eco_changed_nets.txt w]
+puts $changed_file [join [lsort [lmap net $changed {$net getName}]] "\n"]
+close $changed_file
+set unplanned [lmap net $changed {
+  if {$net in $touched_nets} continue
+  $net getName
+}]
+set open_nets [lmap net $touched_nets {
+  if {![eco_net_is_open $net]} continue
+  $net getName
+}]
+set above [lmap net [eco_nets_above_range] {$net getName}]
+utl::info FLW 330 "[llength $changed] nets rerouted, [llength $unplanned] of them not touched by the change"
+check_antennas -report_file $reports/5_antennas.txt
+if {$violations || [llength $open_nets] || [llength $above]} {
+  utl::error FLW 331 "ECO route: $violations violations, [llength $open_nets] open nets ([lrange $open_nets 0 9]), [llength $above] nets above M6 ([lrange $above 0 9])"
+}
 
 # Timing on extracted parasitics, and the comparison with release 1.0
 define_process_corner -ext_model_index 0 X

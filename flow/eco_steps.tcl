@@ -1,4 +1,5 @@
-# Placement, repair and comparison steps of an ECO on a routed block
+# Placement, repair and comparison steps of an ECO on a routed block, beside the
+# reroute steps of flow/eco_route.tcl
 
 source flow/clock_sinks.tcl
 
@@ -22,40 +23,6 @@ proc eco_snapshot {base} {
   }
 }
 
-# Legalise the given cells next to where they stand. Fill is taken out of a window
-# around each, every other cell is locked, and the fill is put back at the end of the
-# stage. Where new cells crowd one place, the windows grow until they fit.
-proc remove_fill {cells margin rows} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set fills {}
-  foreach fill [$block getInsts] {
-    if {![regexp {^(FILLER|DECAP)} [[$fill getMaster] getName]]} continue
-    set box [$fill getBBox]
-    lappend fills [list $fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set doomed {}
-  foreach cell $cells {
-    lassign [$cell getLocation] x y
-    set width [[$cell getMaster] getWidth]
-    set x0 [expr {$x - $margin * $dbu}]
-    set x1 [expr {$x + $width + $margin * $dbu}]
-    set y0 [expr {$y - $rows * $row_height}]
-    set y1 [expr {$y + ($rows + 1) * $row_height}]
-    foreach entry $fills {
-      lassign $entry fill xmin ymin xmax ymax
-      if {$xmax <= $x0 || $xmin >= $x1 || $ymax <= $y0 || $ymin >= $y1} continue
-      dict set doomed $fill 1
-    }
-  }
-  foreach fill [dict keys $doomed] {
-    lappend ::eco_removed_fill [$fill getName]
-    odb::dbInst_destroy $fill
-  }
-  return [dict size $doomed]
-}
-
 # Each cell starts on the site grid of the nearest row, in that row's orientation.
 proc snap_to_row {cell} {
   set block [ord::get_db_block]
@@ -76,38 +43,27 @@ proc snap_to_row {cell} {
   $cell setLocation $x $row_y
 }
 
-proc eco_place {cells} {
+# Legalise the given cells next to where they stand, with every other cell locked.
+# eco_open has taken the fill out, so the free sites of the first route are open.
+proc eco_legalise {cells} {
   set block [ord::get_db_block]
-  set removed 0
-  set placed 0
   foreach cell $cells {
     snap_to_row $cell
+    $cell setPlacementStatus PLACED
   }
-  set places [lmap cell $cells {$cell getLocation}]
-  foreach {margin rows} {2 1 4 2 8 4} {
-    foreach cell $cells place $places {
-      $cell setLocation {*}$place
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
     }
-    incr removed [remove_fill $cells $margin $rows]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    set placed [expr {![catch {detailed_placement}]}]
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    if {$placed} break
-    utl::warn FLW 322 "legalisation failed with fill taken out $margin um and $rows rows around the new cells"
   }
-  if {!$placed} {
-    utl::error FLW 323 "the new cells found no legal sites"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  utl::info FLW 320 "[llength $cells] cells legalised, $removed fill cells taken out around them"
+  utl::info FLW 320 "[llength $cells] cells legalised"
 }
 
 # Repair of the new nets, on placement estimates
@@ -186,7 +142,7 @@ proc eco_repair {endpoints dont_touch cells} {
   utl::info FLW 321 "repair added [llength $added] cells, $count of them hold buffers"
 
   # Resized cells may overlap their neighbours, so every new cell is legalised again.
-  eco_place [concat $cells $added]
+  eco_legalise [concat $cells $added]
 
   set report [open $::reports/eco_endpoints_placed.txt w]
   puts $report "# endpoint setup_slow_ps hold_fast_ps, on placement estimates"

@@ -10,6 +10,26 @@ synth = "build/kandy_sse_alert_bin/1_synth.v"
 odb = "build/kandy_sse_alert_bin/6_final.odb"
 gds = "build/kandy_sse_alert_bin/6_final.gds"
 
+# The ECO starts from release 1.0's routed database and may add cells and reroute nets,
+# but not move or remove a cell or touch the ports, pins or outline.
+[frozen]
+start = "build/kandy_sse/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "version 1.1 is a functional ECO on release 1.0's routed block"
+
+# Bounds from the plan, section Version 1.1: ALERT_BIN as an ECO
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 170
+
+[[goal]]
+figure = "nets_rerouted"
+max = 234
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kandy_sse_func.sdc"]
