@@ -4,7 +4,9 @@ Kandy-SSE design review
 The plan was reviewed against the Kandy-SSE requirements by working concrete cases
 through it: ordinary operation, limits with errors and mode changes, and the budgets.
 Findings R1 to R10 came from the first review and R11 to R15 from a second review of
-the fixed plan. The plan and the interface description were fixed where a fix is given.
+the fixed plan. E1 to E5 came from the review of version 1.1's change, the ``ALERT_BIN``
+register made as an ECO on release 1.0 (the plan, section Version 1.1: ALERT_BIN as an
+ECO). The plan and the interface description were fixed where a fix is given.
 A test marked "planned" does not exist yet. The results of each run are in the
 README and in runs/. Bench runs are runs of the top-level
 testbench (``+test=NAME``).
@@ -170,3 +172,46 @@ testbench (``+test=NAME``).
        section Timing sign-off). Routing keeps signals and clocks on M2 to M6, so M7 holds
        only power straps.
      - ``make coupling``, a step of ``make signoff`` (runs/r05_signoff.rst)
+   * - E1
+     - Lane flops on the report branch's clock miss the capture while the stream is idle,
+       since the report gate does not open for the tracker's stages. An alert in lane 3
+       of word ``a`` then reads as bin ``4a``.
+     - high
+     - The lowest alerting lane is formed at the tracker's product stage and carried to
+       the result stage on the tracker's own gated clock (``u_tracker.result_lane``), so
+       it is valid with ``alert_set``.
+     - bench runs ``test=censor`` and ``test=reset_core`` (stream idle after a core reset,
+       the only alerting bin 483 in lane 3 of word 120), on the patched RTL and in
+       sign-off's gate simulation of the ECO's netlist; the deliberate bug
+       ``lane_on_report_clock`` of ``tests/run_eco_mutants.sh`` reads bin 480 and fails
+   * - E2
+     - Fields above bit 15 cannot be read on release 1.0's layout, whose upper ``prdata``
+       bits are constants.
+     - high
+     - Every field of ``ALERT_BIN`` lies in bits 15:0.
+     - bench runs ``test=censor`` (bin 511 with count 15 reads 0x9FFF) and ``test=apb``
+       (bin 341 with count 8); deliberate bug ``count_above_bit_15``
+   * - E3
+     - The reroute on the routed block failed once (57 faults, runs r05 and r06).
+     - high
+     - A no-change rehearsal comes first, with the router's violation report and the
+       faults' places. The faults were spacing checks of the clock trees' non-default
+       rule against kept pin vias; the rule is taken off kept nets for the reroute.
+     - ``make eco-rehearsal`` (run r10), then the ECO stage itself (run r11)
+   * - E4
+     - Hold on new paths can land below the margin that the integration notes promise,
+       since placement estimates were up to 10.8 ps optimistic at FF in run r09, and a
+       new clock pin on a release 1.0 leaf moves release 1.0 arrivals.
+     - medium
+     - New flops hang on new leaf buffers of their branch, and hold at the new and
+       rewired register inputs is mended to 20 ps on estimates, 5 ps above the flow's
+       margin.
+     - ``flow/eco_compare.py`` in the ECO stage: hold at FF of every new endpoint after
+       extraction and release 1.0's arrivals before and after (run r11)
+   * - E5
+     - The scan shift step reads release 1.0's chain table and stops on a netlist with
+       more scan flops.
+     - medium
+     - The ECO writes its own chain table with the new flops in place.
+     - ``scan_shift`` step of the ECO's sign-off on the ECO's netlist and table, through
+       all 16 chains (run r11)

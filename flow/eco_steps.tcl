@@ -3,8 +3,13 @@
 
 source flow/clock_sinks.tcl
 
-# Clock arrival of every register and the slack of every endpoint
+# Slack of every endpoint and clock arrival of every register. The reports come first,
+# since they bring the arrivals up to date.
 proc eco_snapshot {base} {
+  foreach {check scene} {max slow min fast} {
+    report_checks -scenes $scene -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
+      -format end > $base.$check.txt
+  }
   set out [open $base.arrivals.txt w]
   puts $out "# pin corner early_ps late_ps"
   foreach pin [all_registers -clock_pins] {
@@ -17,10 +22,6 @@ proc eco_snapshot {base} {
     }
   }
   close $out
-  foreach {check scene} {max slow min fast} {
-    report_checks -scenes $scene -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
-      -format end > $base.$check.txt
-  }
 }
 
 # Each cell starts on the site grid of the nearest row, in that row's orientation.
