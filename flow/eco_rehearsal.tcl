@@ -179,9 +179,25 @@ if {$antenna_nets} {
   lappend faults "$antenna_nets nets with antenna violations"
 }
 
-# The database is written before extraction, which drops the router's patches.
+# Verdict
+# The database is written first, so that a failed rehearsal can be looked at. Timing
+# follows only a clean reroute, because an open net stops the SPEF reader.
 write_db $build_dir/eco_rehearsal.odb
+set result [open $reports/eco_rehearsal_result.txt w]
+puts $result "nets unrouted  [llength $chosen]"
+puts $result "nets changed   [llength $rerouted], of them untouched [llength $kept_rerouted]"
+puts $result "violations     $violations"
+puts $result "open nets      [llength $open]"
+puts $result "nets on M7     [llength $high]"
+puts $result "antenna nets   $antenna_nets"
+if {[llength $faults]} {
+  puts $result "ECO REHEARSAL FAIL: [join $faults {, }]"
+  close $result
+  puts [exec cat $reports/eco_rehearsal_result.txt]
+  utl::error FLW 75 "the rehearsal failed: [join $faults {, }]"
+}
 
+# Timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/eco_rehearsal.spef
 foreach corner {slow fast} {
@@ -192,21 +208,7 @@ source flow/timing_report.tcl
 set rehearsal_slack [slack_figures]
 utl::info FLW 74 "setup WNS at SS and hold WNS at FF (ps): release $release_slack, rerouted $rehearsal_slack"
 
-set result [open $reports/eco_rehearsal_result.txt w]
-puts $result "nets unrouted  [llength $chosen]"
-puts $result "nets changed   [llength $rerouted], of them untouched [llength $kept_rerouted]"
-puts $result "violations     $violations"
-puts $result "open nets      [llength $open]"
-puts $result "nets on M7     [llength $high]"
-puts $result "antenna nets   $antenna_nets"
 puts $result "slack (ps)     setup SS / hold FF, release $release_slack, rerouted $rehearsal_slack"
-if {[llength $faults]} {
-  puts $result "ECO REHEARSAL FAIL: [join $faults {, }]"
-} else {
-  puts $result "ECO REHEARSAL PASS: [llength $chosen] nets rerouted, no other net changed, no violation, no open net, nothing on M7"
-}
+puts $result "ECO REHEARSAL PASS: [llength $chosen] nets rerouted, no other net changed, no violation, no open net, nothing on M7"
 close $result
 puts [exec cat $reports/eco_rehearsal_result.txt]
-if {[llength $faults]} {
-  utl::error FLW 75 "the rehearsal failed: [join $faults {, }]"
-}

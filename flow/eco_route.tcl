@@ -82,7 +82,8 @@ proc eco_wire_snapshot {} {
 }
 
 # Open the routed block for edits
-# Call after read_db and the constraints. The fill comes out so that the router sees
+# Call after flow/setup.tcl, read_db and the constraints, and before any edit, so that
+# incremental global routing sees the edits. The fill comes out so that the router sees
 # the sites as the first route did, and every placed cell is locked so that
 # detailed_placement can move only cells that the ECO adds.
 proc eco_open {} {
