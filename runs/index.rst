@@ -118,11 +118,22 @@ Cells are placed standard cells without taps, fill and macros.
      - 0
      - 9,615
      - 57,098 routed
+   * - r10
+     - a2a58cf on r09's routed block
+     - 12
+     - ECO reroute rehearsal, ``make eco-rehearsal`` (flow's extraction, no sign-off)
+     - +23.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,615
+     - 57,098 routed
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
 ``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
 the last mutant, sign-off's DRC on more windows), ``r08_closure.rst`` (clock tree, hold margin
-and routing-layer ranges), ``r09_release.rst`` (release 1.0). From r05 on the area is the flow's design area (standard
+and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.
