@@ -96,8 +96,8 @@ their places were never written.
 
 From the third iteration on the router cleared the faults by rerouting the nets around
 them. It ended clean after six iterations (1, 1 and 0 violations in iterations 3 to 5),
-but 55 nets had new wiring: every one of the 23 rule nets, 27 signal nets next to them and
-the five chosen nets. The clock trunks of release 1.0 must stay as they are, so this
+but 55 nets had new wiring: every one of the 23 rule nets, 29 signal nets next to them and
+three of the chosen nets. The clock trunks of release 1.0 must stay as they are, so this
 sequence is not usable for the ECO. The rehearsal has since been given a check that fails
 on any net whose wiring changed without an edit.
 
@@ -185,7 +185,7 @@ status 1::
 An earlier planted run, with the full route, stopped in ``read_spef`` (STA-1670) on the
 open net before the rehearsal gave its verdict. The verdict now comes before extraction.
 The untouched-net check has not been seen to fail on its own, but on the plain sequence's
-wiring it would have counted 50 nets.
+wiring it would have counted 52 nets.
 
 Run times
 ---------
