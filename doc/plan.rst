@@ -1051,18 +1051,27 @@ ECO stage
 * hangs the flops of each branch on a new BUFx4 leaf buffer, fed from the net that feeds
   the leaf buffer of ``u_tracker.alert_set`` or ``u_report.radar_alert``, so that the
   only change to release 1.0's tree is one buffer input on each of those nets,
-* puts the new flops of each branch into the scan chain right after that flop, and
-  writes the new chain table,
+* puts the new flops of each branch into the scan chain right after that flop, with a
+  scan-enable buffer of their own fed from the scan-enable net of the flop that follows
+  them, and writes the new chain table,
 * places each new cell at the mean place of the release 1.0 pins on its nets and lets
   detailed placement move the new cells alone,
-* runs ``repair_design`` with every release 1.0 instance and net set don't-touch, and
-  mends hold at the new and rewired register inputs with buffers ahead of the pin until
-  the placement estimate at FF clears 20 ps,
-* reroutes the new and touched nets, puts the fill back and reconnects the supplies,
-  and fails on any router violation, open net or wire above M6,
+* runs ``repair_design`` with 30% margins on slew and load and every release 1.0
+  instance and net set don't-touch, and mends hold at the new and rewired register
+  inputs with buffers ahead of the pin until the placement estimate at FF clears 20 ps,
+* reroutes the new and touched nets with the clock trees' non-default rule taken off the
+  kept nets (run r10 found that the router otherwise holds their kept pin vias to the
+  rule's double spacing), copies the kept rule nets' wiring back from the start database
+  so that their wires name the rule again, puts the fill back and reconnects the
+  supplies, and fails on any router violation, open net or wire above M6,
 * extracts, times, and records arrivals and slacks again for ``flow/eco_compare.py``.
 
-Repair targets 20 ps, 5 ps above the flow's hold margin, because the placement estimate
+The margins on slew and load come from the first ECO run (run r11), in which a new
+NAND2 net between the tracker and the report flops passed repair on estimates and then
+broke the 320 ps slew limit by 30 ps once routed. The scan-enable buffers come from the
+same run: with 13 more loads on it, release 1.0's scan-enable net was the one that
+repair with margins could not mend, since its loads are don't-touch. Repair targets
+20 ps of hold, 5 ps above the flow's hold margin, because the placement estimate
 of hold at FF came out up to 10.8 ps above the extracted slack in run r09 (``make
 hold-drift``), against the 7 ps that the flow's margin allows after global routing.
 ``repair_timing`` is not used. It works on every endpoint of the block, and on the first
@@ -1077,8 +1086,9 @@ holds ports, pins, pin order, outline and placement to release 1.0's routed data
 its ``[frozen]`` table. Its goals bound what the change may cost, from the change itself:
 
 * cells moved: 0, since only new cells are placed.
-* cells added: at most 170. The change itself is 115 cells (98 patch cells, 15 flops,
-  2 clock buffers). It has 47 new or rewired register inputs (the D and scan inputs of
+* cells added: at most 170. The change itself was 115 cells when this bound was set
+  (98 patch cells, 15 flops, 2 clock buffers); the scan-enable buffers added after the
+  first run make it 117, and the bound was left as it was. It has 47 new or rewired register inputs (the D and scan inputs of
   the 15 new flops, the D pins of the 14 read data flops and the error flop whose next
   state changes, and the scan inputs of the two flops that now follow the new ones).
   One hold buffer each is allowed for, and 8 cells for slew repair. Release 1.0 needed

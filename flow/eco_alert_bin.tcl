@@ -29,7 +29,7 @@ foreach corner {slow fast} {
 eco_snapshot $reports/eco_before
 
 # Fill out, every placed cell locked, incremental global routing open
-eco_open
+eco_open $start_db
 
 # Names and helpers
 
@@ -324,8 +324,9 @@ close $chain_file
 set followers {}
 set chain_header [lsearch -all -inline -glob $chain_rows {#*}]
 set chain_body [lsearch -all -inline -not -glob $chain_rows {#*}]
-foreach {neighbour flops} [list {u_tracker.alert_set$_SDFF_PP0_} $lane_flops \
-                                {u_report.radar_alert$_SDFFE_PP0P_} $bin_flops] {
+set scan_enable_buffers {}
+foreach {branch_name neighbour flops} [list tracker {u_tracker.alert_set$_SDFF_PP0_} $lane_flops \
+                                report {u_report.radar_alert$_SDFFE_PP0P_} $bin_flops] {
   set row [lsearch -exact -index 2 [lmap line $chain_body {split $line "\t"}] $neighbour]
   if {$row < 0} {
     utl::error FLW 312 "$neighbour is in no scan chain"
@@ -337,7 +338,14 @@ foreach {neighbour flops} [list {u_tracker.alert_set$_SDFF_PP0_} $lane_flops \
     utl::error FLW 313 "$neighbour ends chain $chain"
   }
   set follower [instance [lindex $next_line 2]]
-  set scan_enable [[$follower findITerm SE] getNet]
+
+  # The new flops take scan_en through a buffer of their own, so that the scan-enable
+  # net of release 1.0 gains one load, not one for each flop.
+  set scan_enable_buffer [odb::dbInst_create $block $clock_buffer_master $prefix.scan_enable_$branch_name]
+  [$scan_enable_buffer findITerm A] connect [[$follower findITerm SE] getNet]
+  set scan_enable [new_net scan_enable_$branch_name]
+  [$scan_enable_buffer findITerm Y] connect $scan_enable
+  lappend scan_enable_buffers $scan_enable_buffer
   set previous [[$follower findITerm SI] getNet]
   set added {}
   foreach flop $flops {
@@ -372,7 +380,8 @@ close $chain_file
 
 # Placement
 # Each new cell goes to the mean place of the release 1.0 pins on its nets, then the
-# clock buffers to the mean of their flops. Detailed placement moves the new cells alone.
+# clock and scan-enable buffers to the mean of their flops. Detailed placement moves the
+# new cells alone.
 set new_cells [concat $new_flops $patch_cells]
 proc mean_place {inst} {
   set xs {}
@@ -417,7 +426,7 @@ for {set pass 0} {$pass < 6 && [llength $unplaced]} {incr pass} {
 if {[llength $unplaced]} {
   utl::error FLW 315 "[llength $unplaced] new cells have no placed neighbour"
 }
-foreach buffer $clock_buffers {
+foreach buffer [concat $clock_buffers $scan_enable_buffers] {
   set flops [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm getInst] eq $buffer} continue
     $iterm getInst
@@ -428,7 +437,7 @@ foreach buffer $clock_buffers {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $buffer setPlacementStatus PLACED
 }
-set new_cells [concat $new_cells $clock_buffers]
+set new_cells [concat $new_cells $clock_buffers $scan_enable_buffers]
 foreach inst $new_cells {
   snap_to_row $inst
 }
@@ -491,6 +500,9 @@ foreach inst $repaired {
   }
 }
 
+set touched_file [open $reports/eco_touched_nets.txt w]
+puts $touched_file [join [lsort [lmap net $touched_nets {$net getName}]] "\n"]
+close $touched_file
 write_stage 5_eco_repaired
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
   exit

@@ -25,7 +25,7 @@ proc slack_figures {} {
 }
 set release_slack [slack_figures]
 
-eco_open
+eco_open $build_dir/6_final.odb
 
 # Nets to reroute
 # The clock leaf that drives the radar_alert register, the data net of that register,

@@ -86,7 +86,8 @@ proc eco_wire_snapshot {} {
 # incremental global routing sees the edits. The fill comes out so that the router sees
 # the sites as the first route did, and every placed cell is locked so that
 # detailed_placement can move only cells that the ECO adds.
-proc eco_open {} {
+proc eco_open {start_db} {
+  set ::eco_start_db $start_db
   set ::eco_start_wires [eco_wire_snapshot]
   remove_fillers
 
@@ -148,6 +149,27 @@ proc eco_reroute {nets drc_report} {
   foreach {net rule} $kept_rules {
     $net setNonDefaultRule $rule
   }
+
+  # The router writes the kept rule nets back without their rule records, so their
+  # wires no longer name the rule, although not a shape moved. Each one whose shapes are
+  # still those of the start is copied back from the start database, whose technology
+  # and rules are the same.
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $::eco_start_db
+  set start_block [[$start getChip] getBlock]
+  set restored 0
+  foreach {net rule} $kept_rules {
+    if {[dict get $::eco_start_wires [$net getName]] ne [eco_wire_shapes $net]} continue
+    set original [$start_block findNet [$net getName]]
+    if {$original eq "NULL" || [$original getWire] eq "NULL"} {
+      utl::error FLW 77 "[$net getName] has no wiring in $::eco_start_db"
+    }
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$original getWire]
+    incr restored
+  }
+  odb::dbDatabase_destroy $start
+  utl::info FLW 78 "wiring of $restored of [expr {[llength $kept_rules] / 2}] kept rule nets copied back from the start database"
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]

@@ -68,7 +68,10 @@ proc eco_legalise {cells} {
 }
 
 # Repair of the new nets, on placement estimates
-# repair_design runs with every release 1.0 instance and net don't-touch. Timing repair
+# repair_design runs with every release 1.0 instance and net don't-touch, and with 30%
+# margins on slew and load, since a new net routed on a full block detours more than its
+# estimate: the first ECO run passed repair and then broke the 320 ps slew limit by 30 ps
+# on a NAND2 driving across from the tracker to the report flops. Timing repair
 # is not run: it works on every endpoint of the block, and its moves tried to rewire
 # release 1.0's nets. Hold at the new and rewired register inputs is mended here
 # instead, one buffer at a time ahead of the pin, until the estimate clears
@@ -109,7 +112,7 @@ proc eco_repair {endpoints dont_touch cells} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  repair_design
+  repair_design -slew_margin 30 -cap_margin 30
   foreach object $dont_touch {
     $object setDoNotTouch 0
   }
@@ -154,3 +157,4 @@ proc eco_repair {endpoints dont_touch cells} {
   close $report
   return $added
 }
+
