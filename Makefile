@@ -233,6 +233,9 @@ $(ECO_SOURCE)/applied: $(ECO_STAMPS)/eco_source.sha
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
 	touch $@
 
+# A make of the ECO's views (ROUTED=1, DESIGN_BUILD set to the ECO's folder) must not
+# see the ECO's own stages, whose targets are then the same files.
+ifneq ($(ROUTED),1)
 eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/eco_synth.sha | $(ECO_SOURCE)/applied
 	$(ECO_TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
@@ -264,6 +267,7 @@ $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(STAMPS)/gds.sha
 	$(ECO_TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
+endif
 
 # Version 1.1's views, by the same rules from the ECO's build folder
 eco-views: $(ECO_BUILD)/6_final.gds
