@@ -341,7 +341,7 @@ foreach {branch_name neighbour flops} [list tracker {u_tracker.alert_set$_SDFF_P
 
   # The new flops take scan_en through a buffer of their own, so that the scan-enable
   # net of release 1.0 gains one load, not one for each flop.
-  set scan_enable_buffer [odb::dbInst_create $block $clock_buffer_master $prefix.scan_enable_$branch_name]
+  set scan_enable_buffer [odb::dbInst_create $block $clock_buffer_master $prefix.scan_enable_buffer_$branch_name]
   [$scan_enable_buffer findITerm A] connect [[$follower findITerm SE] getNet]
   set scan_enable [new_net scan_enable_$branch_name]
   [$scan_enable_buffer findITerm Y] connect $scan_enable
@@ -377,6 +377,13 @@ foreach {branch_name neighbour flops} [list tracker {u_tracker.alert_set$_SDFF_P
 set chain_file [open $build_dir/4_scan_chains.tsv w]
 puts $chain_file [join [concat $chain_header $chain_body] "\n"]
 close $chain_file
+
+# A net named like an instance makes SPEF's net:node and instance:pin names ambiguous.
+foreach net [$block getNets] {
+  if {[string match $prefix.* [$net getName]] && [$block findInst [$net getName]] ne "NULL"} {
+    utl::error FLW 318 "new net [$net getName] has the name of an instance"
+  }
+}
 
 # Placement
 # Each new cell goes to the mean place of the release 1.0 pins on its nets, then the

@@ -119,7 +119,7 @@ Cells are placed standard cells without taps, fill and macros.
      - 9,615
      - 57,098 routed
    * - r10
-     - a2a58cf on r09's routed block
+     - 302d266 on r09's routed block
      - 12
      - ECO reroute rehearsal, ``make eco-rehearsal`` (flow's extraction, no sign-off)
      - +23.4

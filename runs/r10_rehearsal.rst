@@ -24,8 +24,8 @@ violation, open net, wire on M7 or antenna violation, and on any net that change
 although no edit touched it.
 
 The figures below come from three runs on 8 threads: the plain sequence (the code of
-commit 4edb0a7 before its untouched-net check and its present connectivity check), the
-fixed sequence (commit a2a58cf), and ``make eco-rehearsal`` at commit f32af33, which
+commit 3182f29 before its untouched-net check and its present connectivity check), the
+fixed sequence (commit b4834f7), and ``make eco-rehearsal`` at commit 302d266, which
 repeated the fixed run's router lines, nets and slacks exactly.
 
 .. list-table:: Nets unrouted in the rehearsal
