@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 config=${SIGNOFF_CONFIG:-signoff/kandy_sse.toml}
 build=${SIGNOFF_BUILD:-build/kandy_sse}
-name=$(basename "$config" .toml)
+config_name=$(basename "$config" .toml)
 reports=$build/reports
 logs=$build/logs
 summary=$reports/signoff_summary.txt
@@ -39,7 +39,7 @@ signoff_run() {
   [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
   signoff run "$config" -j "$threads" "${record[@]}"
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    "build/signoff/$name/report.json"
+    "build/signoff/$config_name/report.json"
 }
 
 # Clock tree figures come from the routing stage's report on extracted parasitics, and
