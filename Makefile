@@ -262,6 +262,7 @@ $(ECO_STAMPS)/eco_stage.sha: | $(DESIGN_BUILD)/6_final.odb
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_patch.v $(ECO_STAMPS)/eco_stage.sha
 	BUILD_DIR=$(ECO_BUILD) ECO_START=$(DESIGN_BUILD)/6_final.odb $(ECO_TIMED) $(OPENROAD) flow/eco_$(ECO).tcl \
 	  2>&1 | tee $(ECO_LOGS)/5_eco.log
+	python3 flow/eco_compare.py $(ECO_BUILD)/reports | tee $(ECO_BUILD)/reports/eco_compare.txt
 
 $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
 

@@ -206,8 +206,10 @@ testbench (``+test=NAME``).
      - New flops hang on new leaf buffers of their branch, and hold at the new and
        rewired register inputs is mended to 20 ps on estimates, 5 ps above the flow's
        margin.
-     - ``flow/eco_compare.py`` in the ECO stage: hold at FF of every new endpoint after
-       extraction and release 1.0's arrivals before and after (run r11)
+     - ``flow/eco_compare.py`` after the ECO stage (``make eco``): hold at FF of every new
+       and rewired register input after extraction, at least +14.5 ps, and release 1.0's
+       clock arrivals before and after, moved later by at most 4.2 ps at FF and 6.2 ps at
+       SS (run r11)
    * - E5
      - The scan shift step reads release 1.0's chain table and stops on a netlist with
        more scan flops.

@@ -976,10 +976,13 @@ views, then runs ``flow/signoff.sh``, which runs every check of
        supply pins and voltages against the abstract and the kit's Liberty of each corner,
        and each mode and corner timed from the Liberty, netlist, SPEF and hand-off SDC
 
-Each step writes a log under ``build/kandy_sse/logs`` and a line of
-``build/kandy_sse/reports/signoff_summary.txt``. A miss stands in ``signoff/pending`` with
+``make signoff`` then builds version 1.1 (section Version 1.1: ALERT_BIN as an ECO) and
+runs the same steps on it with ``signoff/kandy_sse_alert_bin.toml``: the scan shift with
+the ECO's chain table, the four-state check on the patched sources and the read-back of
+version 1.1's views. Each step writes a log under ``logs`` and a line of
+``reports/signoff_summary.txt`` in the build's folder. A miss stands in ``signoff/pending`` with
 its figure until it is fixed. ``make release`` runs ``make signoff`` and then
-``signoff run --release``, which allows nothing open. Sign-off's record check holds each
+``signoff run --release`` on both configurations, which allows nothing open. Sign-off's record check holds each
 run's main figures within 2% of ``runs/signoff.csv``, so a change that moves them is
 recorded with ``SIGNOFF_RECORD=1 make signoff`` and committed.
 

@@ -129,11 +129,22 @@ Cells are placed standard cells without taps, fill and macros.
      - 0
      - 9,615
      - 57,098 routed
+   * - r11
+     - bef5155, 213c0a6, a616ec7; fresh clone
+     - 12
+     - version 1.1: ECO on r09's routed block, ``make eco``, sign-off of both builds
+     - +20.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 9,632
+     - 57,241 routed
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
 ``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
 the last mutant, sign-off's DRC on more windows), ``r08_closure.rst`` (clock tree, hold margin
-and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0). From r05 on the area is the flow's design area (standard
+and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.

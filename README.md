@@ -12,53 +12,66 @@ standard cells and six 128x64 register-file macros.
 
 ## Status
 
-Version 1.0 is **released and signed off**. Run r09 built it from a fresh clone of commit
-e99eed1 with an empty build: `make release` ran every stage from synthesis to GDS and the
-hand-off views, `flow/signoff.sh`, and then `signoff run signoff/kandy_sse.toml --release`.
-Sign-off gave `SIGNOFF PASS kandy_sse: 29 passed`, and with the release bars, which allow
-nothing open, `SIGNOFF PASS kandy_sse: 29 passed` again. All 10 project steps passed, the
-read-back of the views included.
-`signoff/pending` is empty. The RTL is frozen and the outline is fixed (the plan, sections
-Floorplan and RTL freeze). The release notes are in `doc/release.rst`, the integration
-notes in `doc/integration.rst`, and the run's record in the run table.
+Two versions stand in this checkout.
 
-| target | specification | measured | source |
+**Release 1.0 is released and signed off.** Run r09 built it from a fresh clone of commit
+e99eed1 with an empty build, and `make release` gave `SIGNOFF PASS kandy_sse: 29 passed`
+twice, the second time with the release bars, with all 10 project steps passing. Its
+RTL, scripts and stages are unchanged since, and run r11 rebuilt its routed database from
+a fresh clone byte for byte. Only its Liberty views changed: they now give VDD and VSS as
+supply pins, and the read-back checks them. In run r11 the same clone's release 1.0 build
+gave `SIGNOFF PASS kandy_sse: 29 passed` again, with and without the release bars, and all
+10 project steps passed.
+
+**Version 1.1 adds the `ALERT_BIN` register as a functional ECO on release 1.0's routed
+database** (the plan, section Version 1.1: ALERT_BIN as an ECO). The RTL, model and
+testbench changes are a patch set in `eco/alert_bin`, and `flow/eco_alert_bin.tcl` adds the
+new registers and logic to the routed block without moving a cell. Run r11 (commit
+a616ec7, fresh clone): `signoff run signoff/kandy_sse_alert_bin.toml`
+gave `SIGNOFF OPEN kandy_sse_alert_bin: 28 passed; open: goals`. Equivalence with the
+patched RTL's synthesis, the bench and gate simulation with the new cases, timing, DRC, LVS
+and sign-off's `[frozen]` check (ports, pins, pin order, outline and placement unchanged)
+all pass. What stays open is the plan's own bound on rerouted nets: the ECO rerouted 274
+nets against 234, since the detailed router moved 69 kept nets aside around the new cells.
+It stands in `signoff/pending`, so `signoff run --release` refuses version 1.1, and version
+1.1 is not released. The project steps passed 9 of 9 on the ECO's build (scan shift
+through all 16 chains with the ECO's chain table, four-state reset on the patched sources,
+reserved M7, SLVT, floorplan, clock figures, clock slew, coupling and the read-back of its
+views).
+
+| target | specification | version 1.1, run r11 | release 1.0, run r09 |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.6 ps (shift mode +703.2 ps), routed, extracted | sign-off, run r09 |
-| hold at FF (and SS) | 8 ps uncertainty | +9.2 ps (+16.9 ps at SS), repaired to a 15 ps margin | sign-off, run r09 |
-| APB clock | 100 MHz, asynchronous | met; crossings listed and checked | sign-off, run r09 |
-| scan shift mode | 100 MHz | slack met in both modes | sign-off, run r09 |
-| standard cells | about 50,000 | 54,319 synthesized, 57,098 placed (with 6,029 repair and hold buffers) | sign-off, run r09 |
-| outline | 1.5:1 at 46% starting utilization | 173.184 x 115.456 um die (19,995.1 um²), 46.10% at the floorplan, fixed at RTL freeze | sign-off goal and `flow/check_floorplan.tcl`, run r09 |
-| SLVT share | at most 35% of cells | 8.15% of 57,098 cells | `flow/check_vt.tcl`, run r09 |
-| latency, bin input to bank write | at most 18 cycles | 13 | bench `test=workload`, run r09 |
-| sustained workload, 160-cycle gap spacing | at least 3.92 bins a cycle, none dropped, reports bit-exact | 3.949 bins a cycle, 0 dropped, every report bit-exact against the model on RTL and both netlists | sign-off bench and gatesim, run r09 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, run r09 |
-| coverage | 90% of lines and branches | 100%, 100% | sign-off coverage, run r09 |
-| static IR drop | at most 3% per rail, 3 mW a macro | VDD 1.00%, VSS 1.10% (7.7 mV) | sign-off, run r09 |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC pass on sign-off's sample of 44 of 216 windows; LVS pass (metal traced, no device deck) | sign-off, run r09 |
-| reserved M7 tracks empty | every third track | all 902 empty in the routed database, the GDS and the abstract | `flow/check_m7.py` in `make signoff`, run r09 |
-| coupling from the chip's M7 wires | slack met with every reserved track filled | func setup +24.7 ps, hold +8.5 ps; shift setup +691.9 ps, hold +10.4 ps; no clock net on M7 | `make coupling` in `make signoff`, run r09 |
-| scan, 16 chains | shift through every chain | 16 chains, 6,501 flops, every bit right on the routed netlist | `tests/run_scan_shift.sh`, run r09 |
-| clock tree (`clk`) | built to keep registers within about 30 ps (the plan, section Clocking) | registers within 27.7 ps at SS and 21.7 ps at FF (midpoint arrival); skew with derates 72.2 ps at SS, 51.0 ps at FF; insertion 231 to 303 ps at SS | `flow/clock_map.tcl` and the clock report, run r09 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built with a manifest, and read back with the kit's files alone: 7 of 7 steps, `func` slacks equal to sign-off's | `make check-views` in `make signoff`, run r09 |
+| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.3 ps (shift mode +699.1 ps) | +24.6 ps (shift +703.2 ps) |
+| hold at FF (and SS) | 8 ps uncertainty | +9.5 ps (+16.1 ps at SS) | +9.2 ps (+16.9 ps at SS) |
+| standard cells | about 50,000 | 54,476 synthesized (patched RTL), 57,241 placed: 143 added by the ECO | 57,098 placed |
+| ECO bounds (the plan) | no cell moved, at most 170 cells added, 234 nets rerouted | 0 moved, 143 added, **274 nets rerouted: over the bound, open** | - |
+| ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged (sign-off's `[frozen]` check) | - |
+| SLVT share | at most 35% of cells | 8.13% of 57,241 cells | 8.15% |
+| latency, sustained workload | at most 18 cycles, at least 3.92 bins a cycle, none dropped | 13 cycles, 3.949 bins a cycle, 0 dropped, reports bit-exact on RTL and both netlists | same |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 13 of 13 deliberate bugs in the new logic (`tests/run_eco_mutants.sh`) | 30 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| static IR drop | at most 3% per rail | worst rail 1.10% (7.7 mV) | VDD 1.00%, VSS 1.10% |
+| DRC, LVS | kit deck | DRC pass on sign-off's sample, LVS pass (metal traced) | pass (sample of 44 of 216 windows; metal traced) |
+| reserved M7 tracks empty | every third track | all 902 empty in the database, the GDS and the abstract | all 902 empty |
+| scan shift | every chain | 16 chains, 6,516 flops, with the ECO's chain table | 16 chains, 6,501 flops |
+| power on the workload at TT | | 73.2 mW | 73.5 mW |
 
-Figures come from run r09 at commit e99eed1 (record in runs/). Power on the workload is
-73.5 mW at TT (sign-off power check, run r09), 51.1 mW of it in the macros. The macros'
-timing and power views are typical only, so paths through them and the power and drop
-figures are estimates.
+Figures of version 1.1 come from run r11 at commit a616ec7 and those of release 1.0 from run
+r09 at commit e99eed1 (records in runs/). The macros' timing and power views are typical
+only, so paths through them and the power and drop figures are estimates.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `kandy_sse` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; top `kandy_sse` |
+| `eco/alert_bin/` | version 1.1: RTL, model and bench patches, the patch logic mapped into the routed block, deliberate bugs for the bench, the design file of the patched copy |
 | `model/` | reference model (`kandy_model_pkg`) used by the testbench |
 | `tb/` | self-checking testbench, the register-file model, a clock-gate model for own simulations |
-| `tests/` | the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan shift) |
+| `tests/` | the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan shift, version 1.1's deliberate bugs) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings, the project's OpenROAD stages, the hand-off views and their checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `flow/` | ORFS synthesis settings, the project's OpenROAD stages, the ECO stage and its reroute steps, the hand-off views and their checks |
+| `signoff/` | sign-off configurations of release 1.0 and version 1.1, the specification's locked limits, the pending list |
 | `doc/` | the plan (specification), the interface description, the design review, the integration notes, the release notes |
 | `runs/` | run table and records, with layout pictures, and sign-off's figure record |
 
@@ -69,17 +82,23 @@ the ASAP7 platform, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLay
 installed.
 
 The test command is `bash .ci/run`. It runs sign-off's function checks (lock, design, bench,
-coverage, mutants), the project's own simulations at REF_BINS 12 and 24 and the four-state
-reset check, the flow through global placement with its floorplan checks, and `signoff run
---early` on the globally placed database.
+coverage, mutants) on release 1.0 and, after `make eco-source`, on version 1.1's patched
+copy, the project's own simulations at REF_BINS 12 and 24, the four-state reset check on
+both sources, the flow through global placement with its floorplan checks, and `signoff run
+--early` on the globally placed database. Version 1.1's own deliberate bugs
+(`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI; they were run by hand (run r11).
 
 `make signoff` builds everything under `build/` from synthesis through placement, clock tree
-and routing to the GDS and the hand-off views, then runs `flow/signoff.sh`: `signoff run
-signoff/kandy_sse.toml` with every check, and the project's own steps (scan shift, four-state
-reset, reserved M7 tracks, SLVT share, floorplan targets, clock figures and map, the
-clock-path slew guard, the coupling run and the read-back of the views). `make release`
-adds `signoff run --release`. The summary goes to
-`build/kandy_sse/reports/signoff_summary.txt`. Each stage reruns only when the content of
+and routing to the GDS and the hand-off views, then the ECO (`make eco`: the patched copy,
+its synthesis, the ECO stage on release 1.0's routed database, and the GDS) and its views.
+It then runs `flow/signoff.sh` on each build: `signoff run` with every check of
+`signoff/kandy_sse.toml` or `signoff/kandy_sse_alert_bin.toml`, and the project's own steps
+(scan shift with the build's chain table, four-state reset on its sources, reserved M7
+tracks, SLVT share, floorplan targets, clock figures and map, the clock-path slew guard,
+the coupling run and the read-back of the views). `make release` adds `signoff run
+--release` for both. The summaries go to `reports/signoff_summary.txt` in
+`build/kandy_sse` and `build/kandy_sse_alert_bin`. `make eco-rehearsal` reroutes a few nets of
+release 1.0's routed block with the ECO's own steps and fails on any fault (run r10). Each stage reruns only when the content of
 its inputs changes; `make route`, `make views`, `make check-views`, `make clock-map`,
 `make hold-drift` and `make pictures` stop earlier. The views (GDS, LEF abstract, netlist,
 Liberty and SPEF for each corner, SDC for each mode and corner with the clock arrival they
@@ -88,7 +107,16 @@ count from, and `MANIFEST.sha256`) are in `build/kandy_sse/views`. Only `SIGNOFF
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These limits remain, each seen in run r09 or earlier:
+`signoff/pending` holds one row: version 1.1's bound on rerouted nets (274 against the
+plan's 234, run r11). The plan derived the bound from the change before the first ECO run,
+allowing nothing for kept nets that the router moves, since the rehearsal (run r10) moved
+none. Three attempts to cut those moves missed it: placing the new scan flops clear of
+kept M2 wiring found no legal site (107 of 119 new cells lay under it), a scan-enable net
+with fewer pins stopped the router with DRT-1231, and keeping the changed nets' global
+routes to M4-M6 gave 266 nets with hold 1.7 ps worse. The best run that kept every other
+check passing is run r11, with 274.
+
+These limits remain, each seen in run r09, r11 or earlier:
 
 - The register-file macros have a typical view only, so paths through them, power and IR
   drop are estimates (sign-off notes this too). Their GDS cells are empty.
@@ -101,15 +129,16 @@ Nothing stands in `signoff/pending`. These limits remain, each seen in run r09 o
 - Equivalence was compared with `scan_en` = 0 only.
 - The coupling run's factors (2 for setup, 0 for hold) are a static bound for data nets.
   On clock nets they move launch and capture alike, so the clock's share is an estimate.
-- There is no working ECO stage. An attempt to reroute a net on the reloaded routed block
-  left 57 spacing faults that the detailed router did not clear (record of runs r05 and r06). A
-  later ECO needs that solved first.
+- The ECO's detailed route moves kept nets aside around the new cells (61 to 69 in runs of
+  the ECO stage), clock leaves among them, and its reroute of two clock nets that feed the
+  new leaf buffers moved release 1.0's clock arrivals (run r11). The rehearsal (run r10)
+  showed none of this for five rerouted nets.
 - The hand-off SDC names a register clock pin as the reference of the port delays, one for
   each corner, as sign-off does. It serves timing of the block's netlist with its SPEF. At
   chip level the port budgets count from the mean clock arrival that the integration notes
   give instead.
 - In `shift` mode OpenSTA passes no clock through a clock gate whose SE is held at 1, so the
-  read-back of the views leaves the 4,776 registers behind the gates unclocked there and
-  its `shift` slacks cover the other registers only. Sign-off times them all.
+  read-back of the views leaves the registers behind the gates unclocked there and its
+  `shift` slacks cover the other registers only. Sign-off times them all.
 - The free branch of `clk` still spreads 26 ps at SS, the registers of the gain table
   latest. The tree meets its 30 ps bound, and sign-off's clock and port-skew checks pass.
