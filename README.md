@@ -39,6 +39,8 @@ through all 16 chains with the ECO's chain table, four-state reset on the patche
 reserved M7, SLVT, floorplan, clock figures, clock slew, coupling and the read-back of its
 views).
 
+![run r11: the cells that the ECO added and every net they connect to, in yellow](runs/r11_eco_region.png)
+
 | target | specification | version 1.1, run r11 | release 1.0, run r09 |
 |---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.3 ps (shift mode +699.1 ps) | +24.6 ps (shift +703.2 ps) |
@@ -86,7 +88,8 @@ coverage, mutants) on release 1.0 and, after `make eco-source`, on version 1.1's
 copy, the project's own simulations at REF_BINS 12 and 24, the four-state reset check on
 both sources, the flow through global placement with its floorplan checks, and `signoff run
 --early` on the globally placed database. Version 1.1's own deliberate bugs
-(`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI; they were run by hand (run r11).
+(`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI. They were run by hand at
+commit 2264c6e, and the bench caught all 13.
 
 `make signoff` builds everything under `build/` from synthesis through placement, clock tree
 and routing to the GDS and the hand-off views, then the ECO (`make eco`: the patched copy,
