@@ -232,3 +232,7 @@ Not checked
   needed and was not tried.
 * Sign-off was not run on the rerouted block. Clock arrivals were not compared sink by
   sink, but no trunk's wiring changed.
+
+Later the reroute steps gained the copy of the kept rule nets' wiring from the start
+database (run r11). ``make eco-rehearsal`` at commit acc7613 passed with it, with the same
+router lines, nets and slacks as above.

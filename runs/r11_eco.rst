@@ -220,10 +220,11 @@ the Liberty) read back 8 of 8. ``signoff run signoff/kandy_sse.toml --release`` 
 Not run or not checked
 ----------------------
 
-* ``make eco-rehearsal`` was not run again after ``eco_reroute`` began copying the kept
-  rule nets' wiring back; its rerun in this session was killed for memory beside the
-  sign-off runs. The ECO stage itself ran the new step three times with no router
-  violation.
+* ``make eco-rehearsal`` was run again at commit acc7613 on build r08-B, with the step that
+  copies the kept rule nets' wiring back (a first rerun had been killed for memory beside
+  the sign-off runs). It ended as in run r10: ``ECO REHEARSAL PASS: 5 nets rerouted, no
+  other net changed, no violation, no open net, nothing on M7``, with the router's
+  violations 4, 1, 0 and ``wiring of 23 of 23 kept rule nets copied back``.
 * The wiring copy-back relies on the start database and the ECO's having the same
   technology, rules and vias; sign-off's routing check and our own wire comparison passed
   on the result, but nothing else confirms that assumption.
