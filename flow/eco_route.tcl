@@ -132,6 +132,46 @@ proc eco_wire_patches {wire} {
   return $patches
 }
 
+# A net's router patches as {layer xMin yMin xMax yMax} lists
+proc eco_patch_boxes {net} {
+  set wire [$net getWire]
+  set patches [eco_wire_patches $wire]
+  set found {}
+  if {![llength $patches]} {
+    return $found
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+      }
+      4 - 5 {
+        set point [lrange [$decoder getPoint] 0 1]
+      }
+      8 {
+        if {![llength $patches] || ![llength $point]} {
+          utl::error FLW 80 "[$net getName]: a patch without its entries or its point"
+        }
+        set patches [lassign $patches patch]
+        lassign $point x y
+        lassign $patch x1 y1 x2 y2
+        lappend found [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  if {[llength $patches]} {
+    utl::error FLW 81 "[$net getName]: [llength $patches] patch entries not met by the decoder"
+  }
+  return $found
+}
+
 proc eco_hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -157,38 +197,10 @@ proc eco_hold_net {net} {
       incr boxes
     }
   }
-  set patches [eco_wire_patches $wire]
-  if {[llength $patches]} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set point {}
-    while {1} {
-      set opcode [$decoder next]
-      if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      switch $opcode {
-        0 - 1 - 2 - 3 {
-          set layer [$decoder getLayer]
-        }
-        4 - 5 {
-          set point [lrange [$decoder getPoint] 0 1]
-        }
-        8 {
-          if {![llength $patches] || ![llength $point]} {
-            utl::error FLW 80 "[$net getName]: a patch without its entries or its point"
-          }
-          set patches [lassign $patches patch]
-          lassign $point x y
-          lassign $patch x1 y1 x2 y2
-          eco_hold_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-          incr boxes
-        }
-      }
-    }
-    if {[llength $patches]} {
-      utl::error FLW 81 "[$net getName]: [llength $patches] patch entries not met by the decoder"
-    }
+  foreach patch [eco_patch_boxes $net] {
+    lassign $patch layer_name x1 y1 x2 y2
+    eco_hold_box $swire [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+    incr boxes
   }
   return $boxes
 }
@@ -261,9 +273,12 @@ proc eco_hold {nets} {
 # them all again. Passes before the last stop at a few iterations, since their
 # remaining faults only name those nets.
 # Returns the number of violations in the router's last report.
-proc eco_reroute {nets drc_report} {
+proc eco_reroute {nets drc_report {cells {}}} {
   set block [ord::get_db_block]
   set names [lmap net $nets {$net getName}]
+  set crossing [eco_nets_over_cells $cells $names]
+  utl::info FLW 94 "[llength $crossing] kept nets have wiring over the new cells' shapes and are routed too: [lsort $crossing]"
+  lappend names {*}$crossing
   set work [file dirname $drc_report]/eco_route
   file mkdir $work $::build_dir/logs
   set lefs [list $::platform/lef/[[ord::get_db_tech] getName].lef]
@@ -332,6 +347,124 @@ proc eco_reroute {nets drc_report} {
   return $violations
 }
 
+# Kept nets whose wiring lies on or beside a pin or obstruction shape of the given cells
+# The router takes both a held wire and a cell's shapes as fixed and checks nothing
+# between them, so a held wire over a new cell's pin stays a short. In the first run with
+# held nets, sign-off found 25 shorts and 16 LVS shorts of that kind, where new flops sit
+# under kept M2 wires, while the router reported none. Such nets are routed, not held: every
+# kept wire shape on M1 or M2 (a via by its outline on both its metals) that comes within
+# twice the layer's spacing of such a shape on the same layer.
+proc eco_nets_over_cells {cells names} {
+  set layers {M1 M2}
+  set margin [dict create]
+  set widest 0
+  foreach layer $layers {
+    set d [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]}]
+    dict set margin $layer $d
+    set widest [expr {max($widest, $d)}]
+  }
+  # Each cell's shapes on those layers, with the cell's outline for a first test
+  set groups {}
+  foreach cell $cells {
+    set boxes {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] in $layers} {
+          lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    set master [$cell getMaster]
+    lassign [$cell getLocation] x y
+    set height [$master getHeight]
+    set orient [$cell getOrient]
+    if {$orient ni {R0 MX}} {
+      utl::error FLW 95 "[$cell getName] stands in $orient, which the overlap test does not handle"
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$orient eq "MX"} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + $y0}] \
+        [expr {$x + [$box xMax]}] [expr {$y + $y1}]]
+    }
+    set outline [$cell getBBox]
+    lappend groups [list [expr {[$outline xMin] - $widest}] [expr {[$outline yMin] - $widest}] \
+      [expr {[$outline xMax] + $widest}] [expr {[$outline yMax] + $widest}] $boxes]
+  }
+  # The groups by tiles of 5 um, so that a wire shape meets only the cells near it
+  set tile 5000
+  set tiles [dict create]
+  foreach group $groups {
+    lassign $group gx0 gy0 gx1 gy1
+    for {set i [expr {$gx0 / $tile}]} {$i <= $gx1 / $tile} {incr i} {
+      for {set j [expr {$gy0 / $tile}]} {$j <= $gy1 / $tile} {incr j} {
+        dict lappend tiles $i,$j $group
+      }
+    }
+  }
+  set skip [dict create]
+  foreach name $names {
+    dict set skip $name 1
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+    set shapes [eco_wire_shapes $net]
+    # Patches lie at the ends of segments and on vias, so a net none of whose segments
+    # and vias comes near a new cell is passed over before its patches are decoded.
+    if {![eco_shapes_meet $shapes $tiles $tile $layers $margin]} continue
+    if {[eco_shapes_meet [concat $shapes [eco_patch_boxes $net]] $tiles $tile $layers $margin 1]} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Whether shapes meet a cell's group of boxes: a rough test on the groups' outlines, or
+# with exact set, the boxes themselves within the layer's margin
+proc eco_shapes_meet {shapes tiles tile layers margin {exact 0}} {
+  foreach shape $shapes {
+    lassign $shape shape_layers x0 y0 x1 y1
+    set on 0
+    foreach layer $shape_layers {
+      if {$layer in $layers} {
+        set on 1
+      }
+    }
+    if {!$on} continue
+    for {set i [expr {($x0 - $tile) / $tile}]} {$i <= ($x1 + $tile) / $tile} {incr i} {
+      for {set j [expr {($y0 - $tile) / $tile}]} {$j <= ($y1 + $tile) / $tile} {incr j} {
+        if {![dict exists $tiles $i,$j]} continue
+        foreach group [dict get $tiles $i,$j] {
+          lassign $group gx0 gy0 gx1 gy1 boxes
+          if {$x1 < $gx0 || $x0 > $gx1 || $y1 < $gy0 || $y0 > $gy1} continue
+          if {!$exact} {
+            return 1
+          }
+          foreach layer $shape_layers {
+            if {$layer ni $layers} continue
+            set d [dict get $margin $layer]
+            foreach box $boxes {
+              lassign $box box_layer u0 v0 u1 v1
+              if {$box_layer eq $layer && $x1 + $d > $u0 && $x0 - $d < $u1 && $y1 + $d > $v0 && $y0 - $d < $v1} {
+                return 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Wires of the named nets, copied from the scratch session's routed database. The copy
 # takes the wire's entries as they stand, so the two technologies must list the same
 # vias in the same order, which the scratch session checks; each copied wire is then
@@ -382,7 +515,7 @@ proc eco_nets_above_range {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    foreach shape [eco_wire_shapes $net] {
+    foreach shape [concat [eco_wire_shapes $net] [eco_patch_boxes $net]] {
       foreach name [lindex $shape 0] {
         if {[[[ord::get_db_tech] findLayer $name] getRoutingLevel] > $top} {
           lappend found $net
