@@ -516,7 +516,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
 }
 
 # Routing and fill
-set violations [eco_reroute $touched_nets $reports/5_route_drc.rpt $new_cells]
+set violations [eco_reroute $touched_nets $reports/5_route_drc.rpt]
 write_stage 6_final
 write_def $build_dir/6_final.def
 

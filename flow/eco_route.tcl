@@ -82,9 +82,10 @@ proc eco_wire_snapshot {} {
 }
 
 # Open the routed block for edits
-# Call after flow/setup.tcl, read_db and the constraints, and before any edit. The fill
-# comes out so that the router sees the sites as the first route did, and every placed
-# cell is locked so that detailed_placement can move only cells that the ECO adds.
+# Call after flow/setup.tcl, read_db and the constraints, and before any edit, so that
+# incremental global routing sees the edits. The fill comes out so that the router sees
+# the sites as the first route did, and every placed cell is locked so that
+# detailed_placement can move only cells that the ECO adds.
 proc eco_open {start_db} {
   set ::eco_start_db $start_db
   set ::eco_start_wires [eco_wire_snapshot]
@@ -98,6 +99,10 @@ proc eco_open {start_db} {
     }
   }
   utl::info FLW 70 "[llength $::eco_locked] placed cells locked"
+
+  set_layer_ranges
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+  global_route -start_incremental
 }
 
 # Legalize the new cells and unlock the old ones
@@ -109,231 +114,67 @@ proc eco_place {} {
   }
 }
 
-# Held nets
-# A held net is made special, and each shape of its wire becomes a special wire box of
-# the same size: its segments and vias as the path iterator gives them, and the router's
-# patches (RECT entries), which that iterator leaves out, decoded from the wire's own
-# entries. A patch is an offset box from the point before it, on that path's layer.
-proc eco_wire_patches {wire} {
-  set patches {}
-  set length [$wire length]
-  for {set i 0} {$i < $length} {incr i} {
-    if {([$wire getOpcode $i] & 31) != 14} continue
-    set box [list [$wire getData $i]]
-    for {set k 1} {$k <= 3} {incr k} {
-      if {([$wire getOpcode [expr {$i + $k}]] & 31) != 11} {
-        utl::error FLW 79 "[[$wire getNet] getName]: patch at entry $i has no operand $k"
-      }
-      lappend box [$wire getData [expr {$i + $k}]]
-    }
-    lappend patches $box
-    incr i 3
-  }
-  return $patches
-}
-
-# A net's router patches as {layer xMin yMin xMax yMax} lists
-proc eco_patch_boxes {net} {
-  set wire [$net getWire]
-  set patches [eco_wire_patches $wire]
-  set found {}
-  if {![llength $patches]} {
-    return $found
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set point {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch $opcode {
-      0 - 1 - 2 - 3 {
-        set layer [$decoder getLayer]
-      }
-      4 - 5 {
-        set point [lrange [$decoder getPoint] 0 1]
-      }
-      8 {
-        if {![llength $patches] || ![llength $point]} {
-          utl::error FLW 80 "[$net getName]: a patch without its entries or its point"
-        }
-        set patches [lassign $patches patch]
-        lassign $point x y
-        lassign $patch x1 y1 x2 y2
-        lappend found [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-      }
-    }
-  }
-  if {[llength $patches]} {
-    utl::error FLW 81 "[$net getName]: [llength $patches] patch entries not met by the decoder"
-  }
-  return $found
-}
-
-proc eco_hold_net {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set boxes 0
-  $::eco_path_iterator begin $wire
-  while {[$::eco_path_iterator getNextPath $::eco_path]} {
-    while {[$::eco_path_iterator getNextShape $::eco_path_shape]} {
-      set shape [$::eco_path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set outline [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$outline xMin]}] \
-          [expr {[$shape yMin] - [$outline yMin]}] STRIPE
-      } else {
-        set layer [$shape getTechLayer]
-        set margin [eco_rule_margin $net $layer]
-        eco_hold_box $swire $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]
-      }
-      incr boxes
-    }
-  }
-  foreach patch [eco_patch_boxes $net] {
-    lassign $patch layer_name x1 y1 x2 y2
-    eco_hold_box $swire [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
-    incr boxes
-  }
-  return $boxes
-}
-
-# A held net's non-default spacing, which the router does not apply to special wiring,
-# is kept by making its segments on M3 and above wider by the rule's spacing beyond the
-# layer's own on each side. The clock trunks have twice the layer's spacing. In run r11,
-# with the rule taken off them, new wires ran beside the root at the layer's spacing and
-# the root net gained 10% of capacitance, which made every clock arrival of release 1.0
-# later (record of run r11). Their vias and M1 and M2 segments, next to cell pins, are
-# held at their own size.
-proc eco_rule_margin {net layer} {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$layer getRoutingLevel] < 3} {
-    return 0
-  }
-  set key [$rule getName]/[$layer getName]
-  if {![dict exists $::eco_rule_margins $key]} {
-    set layer_rule [$rule getLayerRule $layer]
-    set margin 0
-    if {$layer_rule ne "NULL"} {
-      set margin [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
-    }
-    dict set ::eco_rule_margins $key $margin
-  }
-  return [dict get $::eco_rule_margins $key]
-}
-
-# One special wire box. The router reads it as a path along its direction, with the
-# other side as width and no end extension, which keeps its size exactly if that width
-# is even. The smaller side is the width where it can be.
-proc eco_hold_box {swire layer x1 y1 x2 y2} {
-  set dx [expr {$x2 - $x1}]
-  set dy [expr {$y2 - $y1}]
-  if {$dy % 2 == 0 && ($dy <= $dx || $dx % 2 != 0)} {
-    set direction 1
-  } elseif {$dx % 2 == 0} {
-    set direction 2
-  } else {
-    utl::error FLW 82 "[[$swire getNet] getName]: box $x1 $y1 $x2 $y2 on [$layer getName] is odd both ways"
-  }
-  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
-}
-
-proc eco_hold {nets} {
-  set ::eco_path_iterator [odb::dbWirePathItr]
-  set ::eco_path [odb::dbWirePath]
-  set ::eco_path_shape [odb::dbWirePathShape]
-  set ::eco_rule_margins [dict create]
-  set boxes 0
-  foreach net $nets {
-    incr boxes [eco_hold_net $net]
-    $net setSpecial
-  }
-  utl::info FLW 83 "[llength $nets] kept nets held as special wiring ($boxes boxes) for the route"
-}
-
 # Reroute the nets whose pins changed, then fill and power
-# The route runs in a scratch session of its own, from a DEF of the block (see
-# flow/eco_route_scratch.tcl), in which every other net with wiring is held as fixed
-# special wiring. On the routed database itself, the router's write-back with held nets
-# stopped with a crash in its access-point update, and it rewrites every wire that is
-# not of type FIXED. The scratch session's wires of the routed nets are copied back
-# into this block, and each copy is compared with its source shape by shape.
-# In run r11, with kept nets as ordinary wiring, the router moved 69 of them aside, and
-# the clock trunks' non-default rule had to come off for the route (record of run r10).
-# Where a new cell's pins can only be reached across a kept wire, a route with every
-# kept net held cannot end clean. Each pass that ends with violations therefore adds
-# the held nets that its report names to the nets to route, and the next pass routes
-# them all again. Passes before the last stop at a few iterations, since their
-# remaining faults only name those nets.
-# Returns the number of violations in the router's last report.
-proc eco_reroute {nets drc_report {cells {}}} {
-  set block [ord::get_db_block]
-  set names [lmap net $nets {$net getName}]
-  set crossing [eco_nets_over_cells $cells $names]
-  utl::info FLW 94 "[llength $crossing] kept nets have wiring over the new cells' shapes and are routed too: [lsort $crossing]"
-  lappend names {*}$crossing
-  set work [file dirname $drc_report]/eco_route
-  file mkdir $work $::build_dir/logs
-  set lefs [list $::platform/lef/[[ord::get_db_tech] getName].lef]
-  foreach lib [[ord::get_db] getLibs] {
-    lappend lefs $::platform/lef/[$lib getName].lef
-  }
-  set tech_vias [lmap via [[ord::get_db_tech] getVias] {$via getName}]
-
-  set passes 4
-  set released {}
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set def $work/pass$pass.def
-    set routed_db $work/pass$pass.odb
-    # Global routing passes over nets that have wiring, and the router then has no guide
-    # for them, so every pass routes its nets afresh.
-    foreach name $names {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+# Returns the number of violations in the router's report.
+proc eco_reroute {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    write_def $def
-    set list_file [open $work/pass$pass.nets w]
-    puts $list_file [join $names "\n"]
-    close $list_file
-    file delete $drc_report $routed_db
-    set log $::build_dir/logs/5_eco_route_pass$pass.log
-    utl::info FLW 88 "route pass $pass: [llength $names] nets to route, log in $log"
-    exec env ECO_ROUTE_DEF=$def ECO_ROUTE_NETS=$work/pass$pass.nets ECO_ROUTE_DB=$routed_db \
-      ECO_ROUTE_DRC=$drc_report ECO_ROUTE_LEFS=$lefs ECO_ROUTE_TECH_VIAS=$tech_vias \
-      ECO_ROUTE_LAST_ITERATION=[expr {$pass < $passes ? 8 : 64}] \
-      openroad -no_init -threads [ord::thread_count] -exit flow/eco_route_scratch.tcl > $log 2>@1
-    eco_take_wires $names $routed_db
-
-    set count 0
-    set named {}
-    if {[file exists $drc_report]} {
-      set text [exec cat $drc_report]
-      set count [regexp -all -line {^\s*violation type:} $text]
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$name ni $names && $name ni $named && $net ne "NULL" && [$net getWire] ne "NULL"} {
-          lappend named $name
-        }
-      }
-      file copy -force $drc_report $drc_report.pass$pass
-    }
-    utl::info FLW 85 "route pass $pass: $count violations, [llength $named] held nets named"
-    if {$count == 0 || ![llength $named] || $pass == $passes} break
-    lappend names {*}$named
-    lappend released {*}$named
   }
-  utl::info FLW 86 "[llength $released] kept nets let go for the route: [lsort $released]"
-  file delete -force $work
-  set violations $count
+  global_route -end_incremental
+
+  # On a routed block the router checks every kept wire again, and it holds the pin vias
+  # of the clock trunks to the double spacing of the tree's non-default rule, which
+  # their first route did not. That flagged 73 spacing faults against the rails on
+  # release 1.0, and the repair iterations then rerouted every trunk. The rule is taken
+  # off the kept nets for the route and put back after it. A rerouted net keeps its rule.
+  set rerouted [dict create]
+  foreach net $nets {
+    dict set rerouted [$net getName] 1
+  }
+  set kept_rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+      lappend kept_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 76 "non-default rule taken off [expr {[llength $kept_rules] / 2}] kept nets for the route"
+
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+  }
+
+  # The router writes the kept rule nets back without their rule records, so their
+  # wires no longer name the rule, although not a shape moved. Each one whose shapes are
+  # still those of the start is copied back from the start database, whose technology
+  # and rules are the same.
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $::eco_start_db
+  set start_block [[$start getChip] getBlock]
+  set restored 0
+  foreach {net rule} $kept_rules {
+    if {[dict get $::eco_start_wires [$net getName]] ne [eco_wire_shapes $net]} continue
+    set original [$start_block findNet [$net getName]]
+    if {$original eq "NULL" || [$original getWire] eq "NULL"} {
+      utl::error FLW 77 "[$net getName] has no wiring in $::eco_start_db"
+    }
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$original getWire]
+    incr restored
+  }
+  odb::dbDatabase_destroy $start
+  utl::info FLW 78 "wiring of $restored of [expr {[llength $kept_rules] / 2}] kept rule nets copied back from the start database"
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  }
+  utl::info FLW 71 "$violations routing violations after the reroute"
 
   set fillers {}
   foreach vt {L SL} {
@@ -345,154 +186,6 @@ proc eco_reroute {nets drc_report {cells {}}} {
   check_placement -verbose
   global_connect
   return $violations
-}
-
-# Kept nets whose wiring lies on or beside a pin or obstruction shape of the given cells
-# The router takes both a held wire and a cell's shapes as fixed and checks nothing
-# between them, so a held wire over a new cell's pin stays a short. In the first run with
-# held nets, sign-off found 25 shorts and 16 LVS shorts of that kind, where new flops sit
-# under kept M2 wires, while the router reported none. Such nets are routed, not held: every
-# kept wire shape on M1 or M2 (a via by its outline on both its metals) that comes within
-# twice the layer's spacing of such a shape on the same layer.
-proc eco_nets_over_cells {cells names} {
-  set layers {M1 M2}
-  set margin [dict create]
-  set widest 0
-  foreach layer $layers {
-    set d [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing]}]
-    dict set margin $layer $d
-    set widest [expr {max($widest, $d)}]
-  }
-  # Each cell's shapes on those layers, with the cell's outline for a first test
-  set groups {}
-  foreach cell $cells {
-    set boxes {}
-    foreach iterm [$cell getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      foreach geometry [$iterm getGeometries] {
-        lassign $geometry layer rect
-        if {[$layer getName] in $layers} {
-          lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        }
-      }
-    }
-    set master [$cell getMaster]
-    lassign [$cell getLocation] x y
-    set height [$master getHeight]
-    set orient [$cell getOrient]
-    if {$orient ni {R0 MX}} {
-      utl::error FLW 95 "[$cell getName] stands in $orient, which the overlap test does not handle"
-    }
-    foreach box [$master getObstructions] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getName] ni $layers} continue
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      if {$orient eq "MX"} {
-        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-      }
-      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + $y0}] \
-        [expr {$x + [$box xMax]}] [expr {$y + $y1}]]
-    }
-    set outline [$cell getBBox]
-    lappend groups [list [expr {[$outline xMin] - $widest}] [expr {[$outline yMin] - $widest}] \
-      [expr {[$outline xMax] + $widest}] [expr {[$outline yMax] + $widest}] $boxes]
-  }
-  # The groups by tiles of 5 um, so that a wire shape meets only the cells near it
-  set tile 5000
-  set tiles [dict create]
-  foreach group $groups {
-    lassign $group gx0 gy0 gx1 gy1
-    for {set i [expr {$gx0 / $tile}]} {$i <= $gx1 / $tile} {incr i} {
-      for {set j [expr {$gy0 / $tile}]} {$j <= $gy1 / $tile} {incr j} {
-        dict lappend tiles $i,$j $group
-      }
-    }
-  }
-  set skip [dict create]
-  foreach name $names {
-    dict set skip $name 1
-  }
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
-    set shapes [eco_wire_shapes $net]
-    # Patches lie at the ends of segments and on vias, so a net none of whose segments
-    # and vias comes near a new cell is passed over before its patches are decoded.
-    if {![eco_shapes_meet $shapes $tiles $tile $layers $margin]} continue
-    if {[eco_shapes_meet [concat $shapes [eco_patch_boxes $net]] $tiles $tile $layers $margin 1]} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
-}
-
-# Whether shapes meet a cell's group of boxes: a rough test on the groups' outlines, or
-# with exact set, the boxes themselves within the layer's margin
-proc eco_shapes_meet {shapes tiles tile layers margin {exact 0}} {
-  foreach shape $shapes {
-    lassign $shape shape_layers x0 y0 x1 y1
-    set on 0
-    foreach layer $shape_layers {
-      if {$layer in $layers} {
-        set on 1
-      }
-    }
-    if {!$on} continue
-    for {set i [expr {($x0 - $tile) / $tile}]} {$i <= ($x1 + $tile) / $tile} {incr i} {
-      for {set j [expr {($y0 - $tile) / $tile}]} {$j <= ($y1 + $tile) / $tile} {incr j} {
-        if {![dict exists $tiles $i,$j]} continue
-        foreach group [dict get $tiles $i,$j] {
-          lassign $group gx0 gy0 gx1 gy1 boxes
-          if {$x1 < $gx0 || $x0 > $gx1 || $y1 < $gy0 || $y0 > $gy1} continue
-          if {!$exact} {
-            return 1
-          }
-          foreach layer $shape_layers {
-            if {$layer ni $layers} continue
-            set d [dict get $margin $layer]
-            foreach box $boxes {
-              lassign $box box_layer u0 v0 u1 v1
-              if {$box_layer eq $layer && $x1 + $d > $u0 && $x0 - $d < $u1 && $y1 + $d > $v0 && $y0 - $d < $v1} {
-                return 1
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Wires of the named nets, copied from the scratch session's routed database. The copy
-# takes the wire's entries as they stand, so the two technologies must list the same
-# vias in the same order, which the scratch session checks; each copied wire is then
-# compared with its source shape by shape.
-proc eco_take_wires {names routed_db} {
-  set source [odb::dbDatabase_create]
-  odb::read_db $source $routed_db
-  set source_block [[$source getChip] getBlock]
-  set block [ord::get_db_block]
-  set copied 0
-  foreach name $names {
-    set net [$block findNet $name]
-    set from [$source_block findNet $name]
-    if {$net eq "NULL" || $from eq "NULL"} {
-      utl::error FLW 89 "$name is missing from the block or from $routed_db"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[$from getWire] eq "NULL"} continue
-    [odb::dbWire_create $net] append [$from getWire]
-    if {[eco_wire_shapes $net] ne [eco_wire_shapes $from]} {
-      utl::error FLW 90 "the copy of $name differs from its routed wire"
-    }
-    incr copied
-  }
-  odb::dbDatabase_destroy $source
-  utl::info FLW 91 "wires of $copied nets copied from $routed_db"
 }
 
 # Nets whose wiring differs from the block that eco_open saw, new nets included
@@ -515,7 +208,7 @@ proc eco_nets_above_range {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    foreach shape [concat [eco_wire_shapes $net] [eco_patch_boxes $net]] {
+    foreach shape [eco_wire_shapes $net] {
       foreach name [lindex $shape 0] {
         if {[[[ord::get_db_tech] findLayer $name] getRoutingLevel] > $top} {
           lappend found $net
