@@ -197,7 +197,9 @@ testbench (``+test=NAME``).
      - A no-change rehearsal comes first, with the router's violation report and the
        faults' places. The faults were spacing checks of the clock trees' non-default
        rule against kept pin vias; the rule is taken off kept nets for the reroute.
-     - ``make eco-rehearsal`` (run r10), then the ECO stage itself (run r11)
+     - ``make eco-rehearsal`` (run r10), then the ECO stage itself (run r11). A reroute
+       with kept nets held as fixed wiring (run r12) passed its rehearsal but left shorts
+       under new cells that the router did not report; it was withdrawn
    * - E4
      - Hold on new paths can land below the margin that the integration notes promise,
        since placement estimates were up to 10.8 ps optimistic at FF in run r09, and a
@@ -209,7 +211,9 @@ testbench (``+test=NAME``).
      - ``flow/eco_compare.py`` after the ECO stage (``make eco``): hold at FF of every new
        and rewired register input after extraction, at least +14.5 ps, and release 1.0's
        clock arrivals before and after, moved later by at most 4.2 ps at FF and 6.2 ps at
-       SS (run r11)
+       SS (run r11). Cause of the common shift (run r12): with the trunks' rule off for
+       the reroute, new wires ran beside the root of ``clk`` at single spacing and its
+       capacitance rose by 10%
    * - E5
      - The scan shift step reads release 1.0's chain table and stops on a netlist with
        more scan flops.

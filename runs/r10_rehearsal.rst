@@ -236,3 +236,8 @@ Not checked
 Later the reroute steps gained the copy of the kept rule nets' wiring from the start
 database (run r11). ``make eco-rehearsal`` at commit acc7613 passed with it, with the same
 router lines, nets and slacks as above.
+
+Run r12 tried a reroute that holds every kept net as fixed wiring in a scratch session. Its
+rehearsal passed with the same five nets, but on the ECO it left shorts under new cells
+that the router did not report, and it was withdrawn; the steps above are the ECO's again
+(record of run r12).

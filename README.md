@@ -18,10 +18,10 @@ Two versions stand in this checkout.
 e99eed1 with an empty build, and `make release` gave `SIGNOFF PASS kandy_sse: 29 passed`
 twice, the second time with the release bars, with all 10 project steps passing. Its
 RTL, scripts and stages are unchanged since, and run r11 rebuilt its routed database from
-a fresh clone byte for byte. Only its Liberty views changed: they now give VDD and VSS as
-supply pins, and the read-back checks them. In run r11 the same clone's release 1.0 build
-gave `SIGNOFF PASS kandy_sse: 29 passed` again, with and without the release bars, and all
-10 project steps passed.
+a fresh clone byte for byte, and so did run r12. Only its Liberty views changed: they now
+give VDD and VSS as supply pins, and the read-back checks them. In run r12 (fresh clone,
+the project steps of commit e46ca4a, unchanged to 489c9ab) release 1.0 gave `SIGNOFF PASS
+kandy_sse: 29 passed` with the release bars, and all 10 project steps passed.
 
 **Version 1.1 adds the `ALERT_BIN` register as a functional ECO on release 1.0's routed
 database** (the plan, section Version 1.1: ALERT_BIN as an ECO). The RTL, model and
@@ -34,7 +34,9 @@ and sign-off's `[frozen]` check (ports, pins, pin order, outline and placement u
 all pass. What stays open is the plan's own bound on rerouted nets: the ECO rerouted 274
 nets against 234, since the detailed router moved 69 kept nets aside around the new cells.
 It stands in `signoff/pending`, so `signoff run --release` refuses version 1.1, and version
-1.1 is not released. The project steps passed 9 of 9 on the ECO's build (scan shift
+1.1 is not released. A fourth attempt in run r12, which held the kept nets as fixed wiring
+for the reroute, was withdrawn: sign-off found shorts under the new cells that the router
+had not reported, and its legal form must route about 290 nets. The project steps passed 9 of 9 on the ECO's build (scan shift
 through all 16 chains with the ECO's chain table, four-state reset on the patched sources,
 reserved M7, SLVT, floorplan, clock figures, clock slew, coupling and the read-back of its
 views).
@@ -113,13 +115,18 @@ count from, and `MANIFEST.sha256`) are in `build/kandy_sse/views`. Only `SIGNOFF
 `signoff/pending` holds one row: version 1.1's bound on rerouted nets (274 against the
 plan's 234, run r11). The plan derived the bound from the change before the first ECO run,
 allowing nothing for kept nets that the router moves, since the rehearsal (run r10) moved
-none. Three attempts to cut those moves missed it: placing the new scan flops clear of
+none. Four attempts to cut those moves missed it: placing the new scan flops clear of
 kept M2 wiring found no legal site (107 of 119 new cells lay under it), a scan-enable net
-with fewer pins stopped the router with DRT-1231, and keeping the changed nets' global
-routes to M4-M6 gave 266 nets with hold 1.7 ps worse. The best run that kept every other
-check passing is run r11, with 274.
+with fewer pins stopped the router with DRT-1231, keeping the changed nets' global routes
+to M4-M6 gave 266 nets with hold 1.7 ps worse, and holding every kept net as fixed wiring
+(run r12) gave 219 nets but 25 shorts and 16 LVS shorts where kept M2 wires cross new
+flops' pins, which the router does not check between fixed shapes. Routing the 74 kept
+nets that lie over new cells' pins as well took 289 nets, over the bound, and that stage
+then stopped on an error in its own wire check. The best run that kept every other check
+passing is run r11, with 274. What limits it is the placement: the new cells sit in the
+only free sites near their logic, under kept M1 and M2 wiring.
 
-These limits remain, each seen in run r09, r11 or earlier:
+These limits remain, each seen in run r09, r11, r12 or earlier:
 
 - The register-file macros have a typical view only, so paths through them, power and IR
   drop are estimates (sign-off notes this too). Their GDS cells are empty.
@@ -133,9 +140,11 @@ These limits remain, each seen in run r09, r11 or earlier:
 - The coupling run's factors (2 for setup, 0 for hold) are a static bound for data nets.
   On clock nets they move launch and capture alike, so the clock's share is an estimate.
 - The ECO's detailed route moves kept nets aside around the new cells (61 to 69 in runs of
-  the ECO stage), clock leaves among them, and its reroute of two clock nets that feed the
-  new leaf buffers moved release 1.0's clock arrivals (run r11). The rehearsal (run r10)
-  showed none of this for five rerouted nets.
+  the ECO stage), clock leaves among them, and release 1.0's clock arrivals moved later by
+  1.5 ps at FF in the median (run r11). The cause (run r12): with the trunks' rule off for
+  the reroute, new wires ran beside the root of `clk` at single spacing, and its
+  capacitance rose by 10%. The rehearsal (run r10) showed none of this for five rerouted
+  nets.
 - The hand-off SDC names a register clock pin as the reference of the port delays, one for
   each corner, as sign-off does. It serves timing of the block's netlist with its SPEF. At
   chip level the port budgets count from the mean clock arrival that the integration notes
