@@ -53,7 +53,7 @@ ROUTE_INPUTS := flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl flow
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/abstract.tcl flow/views.tcl $(STAGE_SCRIPTS)
 HANDOFF_INPUTS := flow/handoff_sdc.tcl constraints/kandy_sse_func.sdc constraints/kandy_sse_shift.sdc
-ECO_REHEARSAL_INPUTS := flow/eco_rehearsal.tcl flow/eco_route.tcl flow/timing_report.tcl $(STAGE_SCRIPTS)
+ECO_REHEARSAL_INPUTS := flow/eco_rehearsal.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/timing_report.tcl $(STAGE_SCRIPTS)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -253,7 +253,7 @@ $(ECO_BUILD)/eco_patch.v: $(ECO_STAMPS)/eco_patch.sha
 
 # The ECO stage on release 1.0's routed database. That database is an input by content,
 # so that a rerouted but equal 1.0 leaves the ECO as it is.
-ECO_STAGE_INPUTS := flow/eco_$(ECO).tcl flow/eco_steps.tcl flow/eco_route.tcl flow/timing_report.tcl \
+ECO_STAGE_INPUTS := flow/eco_$(ECO).tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/timing_report.tcl \
   flow/clock_report.tcl flow/clock_sinks.tcl $(STAGE_SCRIPTS) $(DESIGN_BUILD)/6_final.odb \
   $(DESIGN_BUILD)/4_scan_chains.tsv $(DESIGN_BUILD)/6_final.spef
 .PHONY: eco eco-views eco-check-views

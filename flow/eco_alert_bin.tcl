@@ -386,9 +386,13 @@ foreach net [$block getNets] {
 }
 
 # Placement
-# Each new cell goes to the mean place of the release 1.0 pins on its nets, then the
-# clock and scan-enable buffers to the mean of their flops. Detailed placement moves the
-# new cells alone.
+# Each new cell goes first to the mean place of the release 1.0 pins on its nets. The
+# nets that the change touches are then known, and so are the kept nets, whose wiring
+# the reroute holds (flow/eco_route.tcl). eco_site (flow/eco_steps.tcl) then puts each
+# new cell on a free site near that place whose M1 and M2 shapes keep clear of kept
+# wiring: the scan flops first, within 20 um, since their long M2 shapes found no clear
+# site nearer in run r12's placement; then the clock and scan-enable buffers at the mean
+# of their flops, and the patch cells, within 10 um. No release 1.0 cell moves.
 set new_cells [concat $new_flops $patch_cells]
 proc mean_place {inst} {
   set xs {}
@@ -433,7 +437,7 @@ for {set pass 0} {$pass < 6 && [llength $unplaced]} {incr pass} {
 if {[llength $unplaced]} {
   utl::error FLW 315 "[llength $unplaced] new cells have no placed neighbour"
 }
-foreach buffer [concat $clock_buffers $scan_enable_buffers] {
+proc flops_mean {buffer} {
   set flops [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm getInst] eq $buffer} continue
     $iterm getInst
@@ -444,33 +448,57 @@ foreach buffer [concat $clock_buffers $scan_enable_buffers] {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $buffer setPlacementStatus PLACED
 }
-set new_cells [concat $new_cells $clock_buffers $scan_enable_buffers]
-foreach inst $new_cells {
-  snap_to_row $inst
+foreach buffer [concat $clock_buffers $scan_enable_buffers] {
+  flops_mean $buffer
 }
+set new_cells [concat $new_cells $clock_buffers $scan_enable_buffers]
 
-eco_place
+# Nets that the change touches: every net of a new cell and every rewired register input
+proc touched_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach iterm [dict values $::targets] {
+    set net [$iterm getNet]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set touched_nets [touched_nets $new_cells]
+
+# Kept wiring within 25 um of the mean places, which covers every site that eco_site
+# may choose
+set xs [lsort -integer [lmap inst $new_cells {lindex [$inst getLocation] 0}]]
+set ys [lsort -integer [lmap inst $new_cells {lindex [$inst getLocation] 1}]]
+set margin 25000
+eco_site_rows
+eco_site_index [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+  [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]] $touched_nets
+# Cells that wait for their site hold none meanwhile.
+foreach inst [concat $clock_buffers $scan_enable_buffers $patch_cells] {
+  $inst setPlacementStatus NONE
+}
+eco_site $new_flops 20000
+foreach buffer [concat $clock_buffers $scan_enable_buffers] {
+  flops_mean $buffer
+}
+eco_site [concat $clock_buffers $scan_enable_buffers $patch_cells] 10000
+
+eco_place 0
 write_stage 5_eco_placed
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   exit
 }
 
 # Timing repair on the new nets
-set touched_nets {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched_nets} {
-      lappend touched_nets $net
-    }
-  }
-}
-foreach iterm [dict values $targets] {
-  set net [$iterm getNet]
-  if {$net ni $touched_nets} {
-    lappend touched_nets $net
-  }
-}
 utl::info FLW 316 "[llength $touched_nets] nets are new or touched"
 
 set endpoints [dict values $targets]
@@ -498,14 +526,7 @@ foreach inst [$block getInsts] {
 }
 set repaired [eco_repair $endpoints $dont_touch $new_cells]
 set new_cells [concat $new_cells $repaired]
-foreach inst $repaired {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched_nets} {
-      lappend touched_nets $net
-    }
-  }
-}
+set touched_nets [touched_nets $new_cells]
 
 set touched_file [open $reports/eco_touched_nets.txt w]
 puts $touched_file [join [lsort [lmap net $touched_nets {$net getName}]] "\n"]
@@ -516,7 +537,13 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
 }
 
 # Routing and fill
-set violations [eco_reroute $touched_nets $reports/5_route_drc.rpt]
+# Kept nets whose wiring eco_site could not keep clear of a new cell's shapes are routed
+# with the touched nets.
+set crossing [lmap name [eco_site_crossing $new_cells] {
+  if {[$block findNet $name] in $touched_nets} continue
+  set name
+}]
+set violations [eco_reroute $touched_nets $reports/5_route_drc.rpt $crossing]
 write_stage 6_final
 write_def $build_dir/6_final.def
 

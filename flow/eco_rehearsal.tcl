@@ -128,8 +128,9 @@ foreach net $chosen role {clock_leaf alert_data dense macro long} {
 }
 
 # No-change edit
-# Each chosen net's first load pin is disconnected and connected again. Global routing
-# then takes the net as changed, as it will the nets of a real edit.
+# Each chosen net's first load pin is disconnected and connected again, as an edit
+# reconnects the pins of the ECO's touched nets. eco_reroute then takes the chosen nets'
+# wiring off and routes them while every other net is held, as it does for the ECO.
 foreach net $chosen {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
