@@ -138,8 +138,11 @@ proc eco_wire_patches {wire} {
 # A net's router patches as {layer xMin yMin xMax yMax} lists
 proc eco_patch_boxes {net} {
   set wire [$net getWire]
-  set patches [eco_wire_patches $wire]
   set found {}
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set patches [eco_wire_patches $wire]
   if {![llength $patches]} {
     return $found
   }
