@@ -199,7 +199,10 @@ testbench (``+test=NAME``).
        rule against kept pin vias; the rule is taken off kept nets for the reroute.
      - ``make eco-rehearsal`` (run r10), then the ECO stage itself (run r11). A reroute
        with kept nets held as fixed wiring (run r12) passed its rehearsal but left shorts
-       under new cells that the router did not report; it was withdrawn
+       under new cells that the router did not report; it was withdrawn. Run r13 holds the
+       kept nets again and places the new cells clear of kept wiring: the rehearsal passed
+       (violations 3, 1, 0; no other net changed), and the ECO routed clean in two passes
+       with 0 shorts in sign-off
    * - E4
      - Hold on new paths can land below the margin that the integration notes promise,
        since placement estimates were up to 10.8 ps optimistic at FF in run r09, and a
@@ -213,7 +216,9 @@ testbench (``+test=NAME``).
        clock arrivals before and after, moved later by at most 4.2 ps at FF and 6.2 ps at
        SS (run r11). Cause of the common shift (run r12): with the trunks' rule off for
        the reroute, new wires ran beside the root of ``clk`` at single spacing and its
-       capacitance rose by 10%
+       capacitance rose by 10%. With the trunks held at their rule (run r13): new inputs
+       at least +11.2 ps at FF, release 1.0 arrivals later by 0.62 ps at FF in the median
+       and by at most 5.4 ps at FF and 7.8 ps at SS on the report branch
    * - E5
      - The scan shift step reads release 1.0's chain table and stops on a netlist with
        more scan flops.

@@ -374,28 +374,30 @@ release 1.0's routed database, so the block is the same to the chip in everythin
 netlist, its parasitics and its timing. Ports, pins and their order, the outline, the M9
 straps, the obstructions of the abstract and the place of every release 1.0 cell are
 unchanged, as sign-off's ``[frozen]`` check confirms, and the reserved M7 tracks stay
-empty. The figures below come from run r11, commit a616ec7 (fresh clone).
+empty. The figures below come from run r13 (commit 3dae5a7, signed off at commit 846193d).
 
-* 143 cells were added (the 15 registers, 98 patch cells, two clock and two scan-enable
-  buffers, and 26 repair and hold buffers); no cell moved.
+* 142 cells were added (the 15 registers, 98 patch cells, two clock and two scan-enable
+  buffers, and 25 repair and hold buffers); no cell moved.
 * Chain 5 now holds 443 flops and chain 6 432, with the new flops right after
   ``u_report.radar_alert`` and ``u_tracker.alert_set``. All 16 chains shift 6,516 flops, and
   the chain table of version 1.1 lists them. With an odd number of flops, chain 5 now
   delivers ``scan_in`` inverted; chain 6 still delivers it as it is.
-* Worst slack in sign-off: setup +24.3 ps at SS in ``func`` (+699.1 ps in ``shift``), against
-  +24.6 ps in release 1.0; hold +9.5 ps at FF (+16.1 ps at SS), against +9.2 ps. At FF the
-  new register inputs kept at least +14.5 ps of hold in the flow's own timing, and the worst
-  setup among them was +184.8 ps, on read data bit 9 of the register file.
-* The clock arrivals of release 1.0's registers moved later by 1.5 ps at FF and 2.4 ps at SS
-  in the median, and by at most 4.2 and 6.2 ps on the report branch; ``pclk`` did not move.
-  Sign-off's mean ``clk`` arrival, which the port budgets count from, is 168.0 ps at FF and
-  270.6 ps at SS. The new flops sit on new leaf buffers of their branches. The release 1.0
-  clock nets that feed those buffers were rerouted, and so were clock leaves that the router
-  moved aside.
-* Power on the workload at TT: 73.2 mW (73.5 mW in release 1.0).
+* Worst slack in sign-off: setup +24.3 ps at SS in ``func`` (+833.3 ps in ``shift``), against
+  +24.6 ps (+834.2 ps) for release 1.0 under the same sign-off; hold +9.5 ps at FF (+16.7 ps
+  at SS), against +9.2 ps (+16.9 ps). At FF the new register inputs kept at least +11.2 ps
+  of hold in the flow's own timing, and the worst setup among them was +182.3 ps, on read
+  data bit 9 of the register file.
+* The clock arrivals of release 1.0's registers moved later by 0.62 ps at FF and 0.99 ps at
+  SS in the median, and by at most 5.4 and 7.8 ps on the report branch; ``pclk`` did not
+  move. The mean ``clk`` arrival that the port budgets count from is 167.3 ps at FF and
+  269.4 ps at SS (166.6 and 268.3 ps in release 1.0's views). The new flops sit on new leaf
+  buffers of their branches. The release 1.0 clock nets that feed those buffers were
+  rerouted, and so were two clock leaves whose wiring lay too close to a new flop.
+* Power on the workload at TT: 73.2 mW (73.5 mW in release 1.0). Worst static drop 1.10% on
+  VSS, as in release 1.0.
 
-Sign-off of run r11 passed every check but one of the ECO's own bounds (274 nets rerouted
-against the 234 that the plan allows, section Bounds), so version 1.1 is not signed off and not released. A
-chip built around release 1.0's views can take version 1.1's in their place. Its timing
-must be run again with the new Liberty, netlist and SPEF, and its scan patterns
-regenerated for the longer chains.
+Sign-off of run r13 passed every check, the ECO's own bounds among them (0 cells moved,
+142 added, 225 nets rerouted against the 234 that the plan allows, section Bounds), and
+passed again with the release bars. A chip built around release 1.0's views can take
+version 1.1's in their place. Its timing must be run again with the new Liberty, netlist
+and SPEF, and its scan patterns regenerated for the longer chains.

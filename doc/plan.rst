@@ -1045,8 +1045,8 @@ ECO stage
 
 * records the clock arrival of every register and the slack of every endpoint at both
   corners, on release 1.0's extracted parasitics,
-* opens the block with the reroute steps of ``flow/eco_route.tcl``: the fill comes out,
-  every placed cell is locked, and incremental global routing starts,
+* opens the block with the reroute steps of ``flow/eco_route.tcl``: the wiring of every
+  net is recorded, the fill comes out and every placed cell is locked,
 * adds the 15 registers as SDFHx1 scan flops under the names of the patched RTL's
   synthesis, and the 98 patch cells, and connects them to release 1.0's nets by query
   (register outputs by register name, the reset net that ``radar_alert``'s own logic
@@ -1057,16 +1057,28 @@ ECO stage
 * puts the new flops of each branch into the scan chain right after that flop, with a
   scan-enable buffer of their own fed from the scan-enable net of the flop that follows
   them, and writes the new chain table,
-* places each new cell at the mean place of the release 1.0 pins on its nets and lets
-  detailed placement move the new cells alone,
+* places each new cell at the mean place of the release 1.0 pins on its nets, and then
+  moves it to a free site nearby whose M1 and M2 shapes keep clear of every kept net's
+  wiring by the layers' side, end-to-end and corner spacing, and whose signal pins have
+  an M2 landing clear of kept wires (``eco_site`` in ``flow/eco_steps.tcl``): the scan
+  flops, the only new cells with M2 shapes, within 20 um, the other cells within 10 um,
+  the site with the fewest kept nets too close first, then the fewest pins without a
+  landing, then the shortest move. Sites in each row's orientation and in its mirror
+  about the y axis are tried,
 * runs ``repair_design`` with 30% margins on slew and load and every release 1.0
   instance and net set don't-touch, and mends hold at the new and rewired register
-  inputs with buffers ahead of the pin until the placement estimate at FF clears 20 ps,
-* reroutes the new and touched nets with the clock trees' non-default rule taken off the
-  kept nets (run r10 found that the router otherwise holds their kept pin vias to the
-  rule's double spacing), copies the kept rule nets' wiring back from the start database
-  so that their wires name the rule again, puts the fill back and reconnects the
-  supplies, and fails on any router violation, open net or wire above M6,
+  inputs with buffers ahead of the pin until the placement estimate at FF clears 20 ps;
+  the cells that repair adds or resizes go to sites by the same rule, and hold is
+  checked again after they move,
+* reroutes the new and touched nets in a scratch session read from a DEF of the block
+  (``flow/eco_route_scratch.tcl``), in which every kept net is held as fixed special
+  wiring with its own shapes, the clock trees' rule nets widened by the rule's extra
+  spacing. The kept nets that ``eco_site`` could not keep clear of a new cell are routed
+  too, since the router checks nothing between a held wire and a cell's pin. A pass that
+  ends with violations frees the held nets that the router's report names, and the next
+  pass routes them all again. The routed wires are copied back and compared shape by
+  shape; the fill goes back and the supplies are reconnected. The stage fails on any
+  router violation, open net or wire above M6,
 * extracts, times, and records arrivals and slacks again for ``flow/eco_compare.py``.
 
 The margins on slew and load come from the first ECO run (run r11), in which a new
@@ -1100,3 +1112,9 @@ its ``[frozen]`` table. Its goals bound what the change may cost, from the chang
   and the response flops' old next-state nets), and each of the 55 repair cells allowed
   above brings one more. The rehearsal rerouted five nets and changed no other, so no
   allowance is made for neighbours moved by the router.
+
+  That allowance was missing in the first ECO runs: with kept nets as ordinary wiring
+  the router moved 69 of them aside around the new cells (274 nets, run r11), and with
+  every kept net held but the new cells where detailed placement put them, kept M2 wires
+  crossed new flops' pins (run r12). The bound stayed as set. Run r13 met it with the
+  placement on sites clear of kept wiring and the held-net reroute above.

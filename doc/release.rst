@@ -6,24 +6,25 @@ Version 1.1
 
 Version 1.1 adds the ``ALERT_BIN`` register (the interface description, section Tracker
 pass) to release 1.0 as a functional ECO on its routed database (the plan, section
-Version 1.1: ALERT_BIN as an ECO). Run r11 built it from a fresh clone (commits
-bef5155 to a616ec7): release 1.0 from synthesis to GDS as before, then ``make eco
-eco-views``, and ``flow/signoff.sh`` on both builds. Sign-off of version 1.1 gave
-``SIGNOFF OPEN kandy_sse_alert_bin: 28 passed; open: goals``. Everything the chip relies on
-passed: equivalence with the patched RTL's synthesis, the bench and gate simulation with
+Version 1.1: ALERT_BIN as an ECO). It is signed off and released at commit 846193d (the
+ECO stage's code is that of commit 3dae5a7), by run r13. There ``make eco eco-views`` ran
+the ECO stage on release 1.0's routed database (run r12's build, byte-identical to run
+r09's), the GDS and the views; ``flow/signoff.sh`` on the ECO's build gave ``SIGNOFF PASS
+kandy_sse_alert_bin: 29 passed`` with all 10 project steps passing, and ``signoff run
+signoff/kandy_sse_alert_bin.toml --release`` gave ``SIGNOFF PASS kandy_sse_alert_bin: 30
+passed``. Equivalence with the patched RTL's synthesis, the bench and gate simulation with
 the new cases, timing in both modes, DRC and LVS, the frozen ports, pins, outline and
-placement, and all ten project steps but the sign-off step itself. The open goal is the
-plan's bound on rerouted nets (274 against 234). Only SIGNOFF PASS is signed off, so
-version 1.1 is not signed off and not released: ``signoff run --release`` on its configuration in run r11 gave ``SIGNOFF FAIL
-kandy_sse_alert_bin: 29 passed; failed: goals``, since the release bars allow nothing open.
+placement, and the ECO's bounds (0 cells moved, 142 added, 225 nets rerouted against 234)
+all passed. Runs r11 and r12 built earlier forms of it that missed the bound on rerouted
+nets and were not released.
 
 Its views are in ``build/kandy_sse_alert_bin/views``, built by the same rules as release
 1.0's, with their own manifest. The read-back of the views (the views step of
-``flow/signoff.sh``) passed 8 of 8 in run r11, with ``func`` slacks equal to sign-off's. The Liberty views of both versions now give VDD
-and VSS as supply pins with the corner's voltage; release 1.0's views as handed off in run
-r09 gave them as plain inputs.
+``flow/signoff.sh``) passed 8 of 8 in run r13, with ``func`` slacks equal to sign-off's. The Liberty
+views of both versions give VDD and VSS as supply pins with the corner's voltage; release
+1.0's views as handed off in run r09 gave them as plain inputs.
 
-What changed for the chip, with run r11's figures, is in the integration notes, section
+What changed for the chip, with run r13's figures, is in the integration notes, section
 Version 1.1.
 
 Release 1.0
@@ -93,6 +94,9 @@ Open or estimated
 * The coupling run bounds the chip's M7 wires on data nets with factors 2 and 0. On clock
   nets the figure is an estimate.
 * There was no working ECO stage at release 1.0; version 1.1 added one.
+* The ECO's site rule, which keeps new cells' M1 and M2 shapes clear of kept wiring, is the
+  project's reading of the technology's spacing rules; sign-off's DRC (on its sample) and
+  LVS confirmed version 1.1.
 * The hand-off SDC names a register clock pin of the netlist, so it serves the block's own
   netlist with its SPEF. At chip level the port budgets count from the mean arrival given
   in the integration notes.

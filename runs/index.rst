@@ -152,11 +152,23 @@ Cells are placed standard cells without taps, fill and macros.
      - 25 shorts (sign-off)
      - 9,632
      - 57,241 routed
+   * - r13
+     - 9471cec, 3dae5a7, 846193d on r12's release 1.0 build
+     - 12
+     - version 1.1: new cells on sites clear of kept wiring, kept nets held in the reroute;
+       ``make eco eco-views``, sign-off and ``--release`` PASS
+     - +20.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 9,632
+     - 57,240 routed
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
 ``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
 the last mutant, sign-off's DRC on more windows), ``r08_closure.rst`` (clock tree, hold margin
-and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt). From r05 on the area is the flow's design area (standard
+and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt), ``r13_eco.rst`` (version 1.1 signed off and released). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.

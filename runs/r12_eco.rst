@@ -122,7 +122,8 @@ With 289 nets to route the bound of 234 was out of reach before the route ended.
 then stopped in its check for wires above M6, where a layer looked up by the name that a
 copied wire gave came back empty. ``make`` deleted the database on the error, so the cause
 was not found; a block via that the copy between the two databases brought along is
-suspected, not shown.
+suspected, not shown. Run r13 found the cause: the check decoded the router's patches of
+every net, and called the wire of a net that has none (record of run r13).
 
 Result
 ------

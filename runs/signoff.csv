@@ -18,16 +18,16 @@ kandy_sse,wire_length_um,310380
 kandy_sse_alert_bin,bench_bins_per_cycle,3.9493
 kandy_sse_alert_bin,bench_dropped_bins,0
 kandy_sse_alert_bin,bench_latency_cycles,13
-kandy_sse_alert_bin,cell_area_um2,7861.87
+kandy_sse_alert_bin,cell_area_um2,7861.77
 kandy_sse_alert_bin,core_area_um2,18834.1
 kandy_sse_alert_bin,die_area_um2,19995.1
 kandy_sse_alert_bin,excepted_endpoints,220
 kandy_sse_alert_bin,exceptions,14
-kandy_sse_alert_bin,hold_slack_ns,0.00953
+kandy_sse_alert_bin,hold_slack_ns,0.00949
 kandy_sse_alert_bin,max_delays_ns,1
 kandy_sse_alert_bin,period_ns,1
-kandy_sse_alert_bin,power_mw,73.2477
-kandy_sse_alert_bin,setup_slack_ns,0.024323
+kandy_sse_alert_bin,power_mw,73.2484
+kandy_sse_alert_bin,setup_slack_ns,0.024252
 kandy_sse_alert_bin,synth_cells,54476
 kandy_sse_alert_bin,timed_endpoints,27490
-kandy_sse_alert_bin,wire_length_um,314365
+kandy_sse_alert_bin,wire_length_um,314667

@@ -24,45 +24,45 @@ the project steps of commit e46ca4a, unchanged to 489c9ab) release 1.0 gave `SIG
 kandy_sse: 29 passed` with the release bars, and all 10 project steps passed.
 
 **Version 1.1 adds the `ALERT_BIN` register as a functional ECO on release 1.0's routed
-database** (the plan, section Version 1.1: ALERT_BIN as an ECO). The RTL, model and
-testbench changes are a patch set in `eco/alert_bin`, and `flow/eco_alert_bin.tcl` adds the
-new registers and logic to the routed block without moving a cell. Run r11 (commit
-a616ec7, fresh clone): `signoff run signoff/kandy_sse_alert_bin.toml`
-gave `SIGNOFF OPEN kandy_sse_alert_bin: 28 passed; open: goals`. Equivalence with the
-patched RTL's synthesis, the bench and gate simulation with the new cases, timing, DRC, LVS
-and sign-off's `[frozen]` check (ports, pins, pin order, outline and placement unchanged)
-all pass. What stays open is the plan's own bound on rerouted nets: the ECO rerouted 274
-nets against 234, since the detailed router moved 69 kept nets aside around the new cells.
-It stands in `signoff/pending`, so `signoff run --release` refuses version 1.1, and version
-1.1 is not released. A fourth attempt in run r12, which held the kept nets as fixed wiring
-for the reroute, was withdrawn: sign-off found shorts under the new cells that the router
-had not reported, and its legal form must route about 290 nets. The project steps passed 9 of 9 on the ECO's build (scan shift
-through all 16 chains with the ECO's chain table, four-state reset on the patched sources,
-reserved M7, SLVT, floorplan, clock figures, clock slew, coupling and the read-back of its
-views).
+database, and is signed off and released** (the plan, section Version 1.1: ALERT_BIN as an
+ECO). The RTL, model and testbench changes are a patch set in `eco/alert_bin`, and
+`flow/eco_alert_bin.tcl` adds the new registers and logic to the routed block without
+moving a cell. It places each new cell on a site whose M1 and M2 shapes keep clear of the
+kept nets' wiring, and reroutes with every kept net held as fixed wiring. In run r13
+(commits 3dae5a7 and 846193d, on run r12's release 1.0 build) `flow/signoff.sh` gave
+`SIGNOFF PASS kandy_sse_alert_bin: 29 passed` with all 10 project steps passing, and
+`signoff run signoff/kandy_sse_alert_bin.toml --release` gave `SIGNOFF PASS
+kandy_sse_alert_bin: 30 passed`. The ECO's goals passed: 0 cells moved, 142 added (at most
+170) and 225 nets rerouted (at most 234). Equivalence with the patched RTL's synthesis,
+the bench and gate simulation with the new cases, timing in both modes, DRC, LVS and
+sign-off's `[frozen]` check (ports, pins, pin order, outline and placement unchanged) all
+passed. Runs r11 and r12 had missed the bound on rerouted nets (274 nets; shorts under new
+cells); the records give the five attempts.
 
-![run r11: the cells that the ECO added and every net they connect to, in yellow](runs/r11_eco_region.png)
+![run r13: the cells that the ECO added and every net they connect to, in yellow](runs/r13_eco_region.png)
 
-| target | specification | version 1.1, run r11 | release 1.0, run r09 |
+| target | specification | version 1.1, run r13 | release 1.0, run r09 |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.3 ps (shift mode +699.1 ps) | +24.6 ps (shift +703.2 ps) |
-| hold at FF (and SS) | 8 ps uncertainty | +9.5 ps (+16.1 ps at SS) | +9.2 ps (+16.9 ps at SS) |
-| standard cells | about 50,000 | 54,476 synthesized (patched RTL), 57,241 placed: 143 added by the ECO | 57,098 placed |
-| ECO bounds (the plan) | no cell moved, at most 170 cells added, 234 nets rerouted | 0 moved, 143 added, **274 nets rerouted: over the bound, open** | - |
+| main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.3 ps (shift mode +833.3 ps) | +24.6 ps (shift +703.2 ps; +834.2 ps with run r12's sign-off) |
+| hold at FF (and SS) | 8 ps uncertainty | +9.5 ps (+16.7 ps at SS) | +9.2 ps (+16.9 ps at SS) |
+| standard cells | about 50,000 | 54,476 synthesized (patched RTL), 57,240 placed: 142 added by the ECO | 57,098 placed |
+| ECO bounds (the plan) | no cell moved, at most 170 cells added, 234 nets rerouted | 0 moved, 142 added, 225 nets rerouted | - |
 | ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged (sign-off's `[frozen]` check) | - |
-| SLVT share | at most 35% of cells | 8.13% of 57,241 cells | 8.15% |
+| SLVT share | at most 35% of cells | 8.13% of 57,240 cells | 8.15% |
 | latency, sustained workload | at most 18 cycles, at least 3.92 bins a cycle, none dropped | 13 cycles, 3.949 bins a cycle, 0 dropped, reports bit-exact on RTL and both netlists | same |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 13 of 13 deliberate bugs in the new logic (`tests/run_eco_mutants.sh`) | 30 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 13 of 13 deliberate bugs in the new logic (`tests/run_eco_mutants.sh`, commit 2264c6e) | 30 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| static IR drop | at most 3% per rail | worst rail 1.10% (7.7 mV) | VDD 1.00%, VSS 1.10% |
-| DRC, LVS | kit deck | DRC pass on sign-off's sample, LVS pass (metal traced) | pass (sample of 44 of 216 windows; metal traced) |
+| static IR drop | at most 3% per rail | VDD 1.00%, VSS 1.10% (7.7 mV) | VDD 1.00%, VSS 1.10% |
+| DRC, LVS | kit deck | pass (sample of 44 of 216 windows; metal traced) | pass (sample of 44 of 216 windows; metal traced) |
 | reserved M7 tracks empty | every third track | all 902 empty in the database, the GDS and the abstract | all 902 empty |
 | scan shift | every chain | 16 chains, 6,516 flops, with the ECO's chain table | 16 chains, 6,501 flops |
 | power on the workload at TT | | 73.2 mW | 73.5 mW |
 
-Figures of version 1.1 come from run r11 at commit a616ec7 and those of release 1.0 from run
-r09 at commit e99eed1 (records in runs/). The macros' timing and power views are typical
-only, so paths through them and the power and drop figures are estimates.
+Figures of version 1.1 come from run r13 (commits 3dae5a7 and 846193d; sign-off of
+commit 846193d) and those of release 1.0 from run r09 at commit e99eed1 (records in runs/).
+The `shift` setup figure differs between the sign-off of run r09 and that of run r12 on
+the same database. The macros' timing and power views are typical only, so paths through
+them and the power and drop figures are estimates.
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ only, so paths through them and the power and drop figures are estimates.
 | `eco/alert_bin/` | version 1.1: RTL, model and bench patches, the patch logic mapped into the routed block, deliberate bugs for the bench, the design file of the patched copy |
 | `model/` | reference model (`kandy_model_pkg`) used by the testbench |
 | `tb/` | self-checking testbench, the register-file model, a clock-gate model for own simulations |
-| `tests/` | the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan shift, version 1.1's deliberate bugs) |
+| `tests/` | the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan shift, version 1.1's deliberate bugs) and the check of the ECO's site rule |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings, the project's OpenROAD stages, the ECO stage and its reroute steps, the hand-off views and their checks |
 | `signoff/` | sign-off configurations of release 1.0 and version 1.1, the specification's locked limits, the pending list |
@@ -88,8 +88,9 @@ installed.
 The test command is `bash .ci/run`. It runs sign-off's function checks (lock, design, bench,
 coverage, mutants) on release 1.0 and, after `make eco-source`, on version 1.1's patched
 copy, the project's own simulations at REF_BINS 12 and 24, the four-state reset check on
-both sources, the flow through global placement with its floorplan checks, and `signoff run
---early` on the globally placed database. Version 1.1's own deliberate bugs
+both sources, the check of the ECO's site rule on hand-made cases (`tests/eco_site_check.tcl`), the flow
+through global placement with its floorplan checks, and `signoff run --early` on the
+globally placed database. Version 1.1's own deliberate bugs
 (`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI. They were run by hand at
 commit 2264c6e, and the bench caught all 13.
 
@@ -112,21 +113,17 @@ count from, and `MANIFEST.sha256`) are in `build/kandy_sse/views`. Only `SIGNOFF
 
 ## Open items
 
-`signoff/pending` holds one row: version 1.1's bound on rerouted nets (274 against the
-plan's 234, run r11). The plan derived the bound from the change before the first ECO run,
-allowing nothing for kept nets that the router moves, since the rehearsal (run r10) moved
-none. Four attempts to cut those moves missed it: placing the new scan flops clear of
-kept M2 wiring found no legal site (107 of 119 new cells lay under it), a scan-enable net
-with fewer pins stopped the router with DRT-1231, keeping the changed nets' global routes
-to M4-M6 gave 266 nets with hold 1.7 ps worse, and holding every kept net as fixed wiring
-(run r12) gave 219 nets but 25 shorts and 16 LVS shorts where kept M2 wires cross new
-flops' pins, which the router does not check between fixed shapes. Routing the 74 kept
-nets that lie over new cells' pins as well took 289 nets, over the bound, and that stage
-then stopped on an error in its own wire check. The best run that kept every other check
-passing is run r11, with 274. What limits it is the placement: the new cells sit in the
-only free sites near their logic, under kept M1 and M2 wiring.
+`signoff/pending` is empty. One item of version 1.1 is still open: `make signoff` as one
+command from a fresh clone with an empty build has not yet been run to its end with the
+ECO stage of run r13, which ran the ECO's stages and sign-off in run r12's clone.
 
-These limits remain, each seen in run r09, r11, r12 or earlier:
+Version 1.1's bound on rerouted nets was missed four times before run r13 met it: the
+router moving kept nets aside (274 nets, run r11), flops placed clear of all kept M2 wiring
+(no legal site), a shorter scan-enable net (DRT-1231), global routes kept to M4-M6 (266
+nets), and kept nets held as fixed wiring with the new cells where detailed placement put
+them (shorts under new flops, run r12). Run r13 met it with 225 nets.
+
+These limits remain, each seen in run r09, r11, r12, r13 or earlier:
 
 - The register-file macros have a typical view only, so paths through them, power and IR
   drop are estimates (sign-off notes this too). Their GDS cells are empty.
@@ -139,12 +136,16 @@ These limits remain, each seen in run r09, r11, r12 or earlier:
 - Equivalence was compared with `scan_en` = 0 only.
 - The coupling run's factors (2 for setup, 0 for hold) are a static bound for data nets.
   On clock nets they move launch and capture alike, so the clock's share is an estimate.
-- The ECO's detailed route moves kept nets aside around the new cells (61 to 69 in runs of
-  the ECO stage), clock leaves among them, and release 1.0's clock arrivals moved later by
-  1.5 ps at FF in the median (run r11). The cause (run r12): with the trunks' rule off for
-  the reroute, new wires ran beside the root of `clk` at single spacing, and its
-  capacitance rose by 10%. The rehearsal (run r10) showed none of this for five rerouted
-  nets.
+- The ECO holds every kept net for its reroute, but 20 kept nets were still routed in
+  run r13: 15 whose wiring lay too close to a new scan flop at the site chosen for it
+  (two clock leaves among them), and 5 that the router named at rewired release 1.0
+  register inputs. Release 1.0's clock arrivals moved later by 0.62 ps at FF in the median,
+  and by at most 5.4 ps at FF and 7.8 ps at SS on the report branch, whose leaf feed
+  also drives the new leaf buffer.
+- The new scan flops moved up to 18.7 um from their logic to find clear sites, and hold at
+  the new register inputs came to +11.2 ps at FF at the least (+14.5 ps in run r11). The
+  spacing rule that chooses the sites is the project's reading of the LEF and deck rules.
+  Sign-off's DRC on its sample and LVS confirmed the result.
 - The hand-off SDC names a register clock pin as the reference of the port delays, one for
   each corner, as sign-off does. It serves timing of the block's netlist with its SPEF. At
   chip level the port budgets count from the mean clock arrival that the integration notes
