@@ -214,6 +214,9 @@ of the shorts under new cells that run r12 left.
 The ``shift`` setup figure of release 1.0 is that of run r12, whose sign-off is the one
 used here. Run r09's sign-off gave +703.2 ps on the same database.
 
+``tests/run_eco_mutants.sh``, run by hand at commit 130c773 on the patched copy of a clean
+clone: ``ECO MUTANTS PASS: 13 of 13 caught``.
+
 Rehearsal
 ---------
 
@@ -236,8 +239,6 @@ Not run or not checked
   clone, in the order that ``make signoff`` runs them.
 * Release 1.0's sign-off was not run again in this clone. Its database, scripts and
   checks are those of run r12, which passed with the release bars.
-* ``tests/run_eco_mutants.sh`` was not run again. The patch and its bench did not change
-  since commit 2264c6e.
 * The spacing rule of ``eco_site`` is the project's reading of the technology LEF's M1 and
   M2 rules and the deck's corner rule. Sign-off's DRC and LVS on the routed result are
   what confirm it, on the sampled windows for DRC.

@@ -50,7 +50,7 @@ cells); the records give the five attempts.
 | ports, pins, pin order, outline, placement | unchanged from release 1.0 | unchanged (sign-off's `[frozen]` check) | - |
 | SLVT share | at most 35% of cells | 8.13% of 57,240 cells | 8.15% |
 | latency, sustained workload | at most 18 cycles, at least 3.92 bins a cycle, none dropped | 13 cycles, 3.949 bins a cycle, 0 dropped, reports bit-exact on RTL and both netlists | same |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 13 of 13 deliberate bugs in the new logic (`tests/run_eco_mutants.sh`, commit 2264c6e) | 30 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 13 of 13 deliberate bugs in the new logic (`tests/run_eco_mutants.sh`, commit 130c773) | 30 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
 | static IR drop | at most 3% per rail | VDD 1.00%, VSS 1.10% (7.7 mV) | VDD 1.00%, VSS 1.10% |
 | DRC, LVS | kit deck | pass (sample of 44 of 216 windows; metal traced) | pass (sample of 44 of 216 windows; metal traced) |
@@ -91,8 +91,8 @@ copy, the project's own simulations at REF_BINS 12 and 24, the four-state reset 
 both sources, the check of the ECO's site rule on hand-made cases (`tests/eco_site_check.tcl`), the flow
 through global placement with its floorplan checks, and `signoff run --early` on the
 globally placed database. Version 1.1's own deliberate bugs
-(`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI. They were run by hand at
-commit 2264c6e, and the bench caught all 13.
+(`tests/run_eco_mutants.sh`, about 4 minutes) are not in CI. They were last run by hand
+at commit 130c773 (run r13), and the bench caught all 13.
 
 `make signoff` builds everything under `build/` from synthesis through placement, clock tree
 and routing to the GDS and the hand-off views, then the ECO (`make eco`: the patched copy,
