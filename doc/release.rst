@@ -16,7 +16,9 @@ passed``. Equivalence with the patched RTL's synthesis, the bench and gate simul
 the new cases, timing in both modes, DRC and LVS, the frozen ports, pins, outline and
 placement, and the ECO's bounds (0 cells moved, 142 added, 225 nets rerouted against 234)
 all passed. Runs r11 and r12 built earlier forms of it that missed the bound on rerouted
-nets and were not released.
+nets and were not released. In the same run, ``make signoff`` from a fresh clone of commit 846193d
+with an empty build rebuilt both versions byte for byte and gave SIGNOFF PASS for both,
+every project step passing.
 
 Its views are in ``build/kandy_sse_alert_bin/views``, built by the same rules as release
 1.0's, with their own manifest. The read-back of the views (the views step of

@@ -41,7 +41,7 @@ What changed (commits 9471cec, 3dae5a7, 846193d)
   exited 1.
 
 Before committing, the placement was tried in a scratch session on run r12's placed
-database (``5_eco_repaired.odb``). There the new cells had 46 kept nets too close at 18 nm
+database (``5_eco_repaired.odb``). There the new cells had 46 kept nets too close by that rule
 and 44 signal pins with no clear landing. After ``eco_site`` the flops had 11 kept nets too
 close (radius 20 um) or 18 (radius 12 um), and every other cell had none.
 
@@ -231,12 +231,26 @@ out with different wiring, and no other net changed. Setup at SS and hold at FF 
 unchanged (+23.4 and +9.2 ps). The same script at commit 9471cec stopped after its route
 with the NULL error above.
 
+``make signoff`` from a fresh clone
+-----------------------------------
+
+A fresh clone of commit 846193d with an empty build ran ``make signoff`` as one command:
+release 1.0 from synthesis to its views, the patched copy and its synthesis, the ECO stage,
+version 1.1's GDS and views, and ``flow/signoff.sh`` on both builds. Release 1.0's routed
+database came out byte-identical to run r12's (and so run r09's), and the ECO's routed
+database byte-identical to the one recorded above (the GDS files differ in their date
+only). The two sign-offs gave::
+
+   SIGNOFF PASS kandy_sse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   0 of 10 sign-off steps failed
+   SIGNOFF PASS kandy_sse_alert_bin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   0 of 10 sign-off steps failed
+
+The sign-off command ran without ``--record`` there.
+
 Not run or not checked
 ----------------------
 
-* ``make signoff`` as one command, from a fresh clone with an empty build, has not been
-  run to its end with this ECO stage. Run r13 ran the ECO's stages and sign-off in run r12's
-  clone, in the order that ``make signoff`` runs them.
 * Release 1.0's sign-off was not run again in this clone. Its database, scripts and
   checks are those of run r12, which passed with the release bars.
 * The spacing rule of ``eco_site`` is the project's reading of the technology LEF's M1 and

@@ -113,9 +113,10 @@ count from, and `MANIFEST.sha256`) are in `build/kandy_sse/views`. Only `SIGNOFF
 
 ## Open items
 
-`signoff/pending` is empty. One item of version 1.1 is still open: `make signoff` as one
-command from a fresh clone with an empty build has not yet been run to its end with the
-ECO stage of run r13, which ran the ECO's stages and sign-off in run r12's clone.
+`signoff/pending` is empty. `make signoff` as one command from a fresh clone of commit
+846193d with an empty build (run r13) rebuilt release 1.0 byte for byte and the ECO's
+routed database byte for byte, and gave `SIGNOFF PASS kandy_sse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS kandy_sse_alert_bin: 30 passed; not applicable: antenna, rebuilt, levels, faults`, every project step passing on
+both.
 
 Version 1.1's bound on rerouted nets was missed four times before run r13 met it: the
 router moving kept nets aside (274 nets, run r11), flops placed clear of all kept M2 wiring
