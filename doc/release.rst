@@ -6,28 +6,105 @@ Version 1.1
 
 Version 1.1 adds the ``ALERT_BIN`` register (the interface description, section Tracker
 pass) to release 1.0 as a functional ECO on its routed database (the plan, section
-Version 1.1: ALERT_BIN as an ECO). It is signed off and released at commit 846193d (the
-ECO stage's code is that of commit 3dae5a7), by run r13. There ``make eco eco-views`` ran
-the ECO stage on release 1.0's routed database (run r12's build, byte-identical to run
-r09's), the GDS and the views; ``flow/signoff.sh`` on the ECO's build gave ``SIGNOFF PASS
+Version 1.1: ALERT_BIN as an ECO). The RTL, model and testbench changes are a patch set in
+``eco/alert_bin``, which make applies to a copy of the source, and ``flow/eco_alert_bin.tcl``
+adds the new registers and logic to the routed block without moving a cell. It places each
+new cell on a site whose M1 and M2 shapes keep clear of the kept nets' wiring, and
+reroutes with every kept net held as fixed wiring.
+
+.. figure:: ../runs/r13_eco_region.png
+   :width: 500
+
+   Run r13: the cells that the ECO added and every net they connect to, highlighted.
+
+Version 1.1 is signed off and released at commit 846193d (the ECO stage's code is that of
+commit 3dae5a7), by run r13. There ``make eco eco-views`` ran the ECO stage on release
+1.0's routed database (run r12's build, byte-identical to run r09's), the GDS and the
+views; ``flow/signoff.sh`` on the ECO's build gave ``SIGNOFF PASS
 kandy_sse_alert_bin: 29 passed`` with all 10 project steps passing, and ``signoff run
 signoff/kandy_sse_alert_bin.toml --release`` gave ``SIGNOFF PASS kandy_sse_alert_bin: 30
 passed``. Equivalence with the patched RTL's synthesis, the bench and gate simulation with
-the new cases, timing in both modes, DRC and LVS, the frozen ports, pins, outline and
-placement, and the ECO's bounds (0 cells moved, 142 added, 225 nets rerouted against 234)
-all passed. Runs r11 and r12 built earlier forms of it that missed the bound on rerouted
-nets and were not released. In the same run, ``make signoff`` from a fresh clone of commit 846193d
-with an empty build rebuilt both versions byte for byte and gave SIGNOFF PASS for both,
-every project step passing.
+the new cases, timing in both modes, DRC and LVS, sign-off's ``[frozen]`` check (ports, pins,
+pin order, outline and placement unchanged), and the ECO's bounds (0 cells moved, 142 added
+against at most 170, 225 nets rerouted against 234) all passed.
+
+Runs r11 and r12 built earlier forms of it that missed the bound on rerouted nets and were
+not released. In run r11 the router moved kept nets aside around the new cells (274 nets).
+Four attempts to meet the bound then failed: flops placed clear of all kept M2 wiring (no
+legal site), a shorter scan-enable net (DRT-1231), the changed nets' global routes kept to
+M4 to M6 (266 nets), and kept nets held as fixed wiring with the new cells where detailed
+placement put them (shorts under new flops, run r12). Run r13, the fifth attempt, met the
+bound with 225 nets. The run records give each attempt.
+
+In the same run, ``make signoff`` as one command from a fresh clone of commit 846193d with
+an empty build rebuilt release 1.0's routed database and the ECO's routed database byte for
+byte, with every project step passing on both::
+
+   SIGNOFF PASS kandy_sse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kandy_sse_alert_bin: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its views are in ``build/kandy_sse_alert_bin/views``, built by the same rules as release
 1.0's, with their own manifest. The read-back of the views (the views step of
-``flow/signoff.sh``) passed 8 of 8 in run r13, with ``func`` slacks equal to sign-off's. The Liberty
-views of both versions give VDD and VSS as supply pins with the corner's voltage; release
-1.0's views as handed off in run r09 gave them as plain inputs.
+``flow/signoff.sh``) passed 8 of 8 in run r13, with ``func`` slacks equal to sign-off's.
+The Liberty views of both versions give VDD and VSS as supply pins with the corner's
+voltage, and the read-back checks them. Release 1.0's views as handed off in run r09 gave
+them as plain inputs.
 
 What changed for the chip, with run r13's figures, is in the integration notes, section
 Version 1.1.
+
+Checkout
+~~~~~~~~
+
+One checkout holds both versions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - SystemVerilog of release 1.0, one module per file, top ``kandy_sse``
+   * - ``eco/alert_bin/``
+     - version 1.1's RTL, model and bench patches, the patch logic mapped into the routed
+       block, deliberate bugs for the bench, and the design file of the patched copy
+   * - ``model/``
+     - reference model (``kandy_model_pkg``) used by the testbench
+   * - ``tb/``
+     - self-checking testbench, the register-file model, and a clock-gate model for the
+       project's own simulations
+   * - ``tests/``
+     - the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan
+       shift, version 1.1's deliberate bugs)
+   * - ``constraints/``
+     - SDC for the ``func`` and ``shift`` modes
+   * - ``flow/``
+     - ORFS synthesis settings, the project's OpenROAD stages, the ECO stage and its
+       reroute steps, the hand-off views and their checks
+   * - ``signoff/``
+     - sign-off configurations of release 1.0 and version 1.1, the specification's locked
+       limits, the pending list
+   * - ``doc/``
+     - the plan (specification), the interface description, the design review, the
+       integration notes, the release notes
+   * - ``runs/``
+     - run table and records, with layout pictures, and sign-off's figure record
+
+Open or estimated
+~~~~~~~~~~~~~~~~~
+
+* The ECO holds every kept net for its reroute, but 20 kept nets were still routed in run
+  r13. Of these, 15 had wiring too close to a new scan flop at the site chosen for it (two clock
+  leaves among them), and the router named 5 at rewired release 1.0 register inputs.
+  Release 1.0's clock arrivals moved later by 0.62 ps at FF in the median, and by at most
+  5.4 ps at FF and 7.8 ps at SS on the report branch, whose leaf feed also drives the new
+  leaf buffer.
+* The new scan flops moved up to 18.7 um from their logic to find clear sites, and hold at
+  the new register inputs came to +11.2 ps at FF at the least (+14.5 ps in run r11).
+* The ECO's site rule, which keeps new cells' M1 and M2 shapes clear of kept wiring, is the
+  project's reading of the technology LEF's spacing rules and the deck's corner rule.
+  Sign-off's DRC (on its sample) and LVS confirmed version 1.1.
 
 Release 1.0
 -----------
@@ -36,8 +113,16 @@ Release 1.0 is the signed-off Kandy-SSE block at commit e99eed1, built by run r0
 fresh clone with an empty build. ``make release`` ran every stage from synthesis to GDS,
 the hand-off views, the sign-off command with the project's own steps, and then
 ``signoff run signoff/kandy_sse.toml --release``, which holds the release bars and allows
-nothing open. The run's record (runs/, run r09) gives its stage times, verdict lines,
-targets and the views' checksums.
+nothing open. It gave ``SIGNOFF PASS kandy_sse: 29 passed`` twice, the second time with
+the release bars, and all 10 project steps passed. The run's record (runs/, run r09) gives
+its stage times, verdict lines, targets and the views' checksums.
+
+Release 1.0's RTL, scripts and stages have not changed since. Only its Liberty views did,
+which now give VDD and VSS as supply pins (section Version 1.1). Runs r11 and r12 rebuilt its
+routed database from a fresh clone byte for byte. In run r12 (the project steps of commit
+e46ca4a, unchanged to 489c9ab) release 1.0 again gave ``SIGNOFF PASS kandy_sse: 29 passed``
+with the release bars, and all 10 project steps passed. Its ``shift`` setup slack on the
+same database was +703.2 ps in run r09's sign-off and +834.2 ps in run r12's.
 
 Views
 ~~~~~
@@ -76,7 +161,7 @@ each mode and corner from the Liberty, netlist, SPEF and hand-off SDC. In run r0
 steps passed, with no error, no unmatched object and no unannotated net, and in ``func``
 mode with the slacks equal to sign-off's. In ``shift`` mode OpenSTA leaves the 4,776
 registers behind the clock gates unclocked (their SE is held at 1), so the read-back's
-``shift`` figures cover the other registers only.
+``shift`` figures cover the other registers only. Sign-off times them all.
 
 Closed
 ~~~~~~
@@ -92,23 +177,26 @@ Open or estimated
 
 * The register-file macros have a typical view only. Paths through them, the power
   (73.5 mW on the workload at TT, 51.1 mW of it in the macros) and the IR drop are
-  estimates, and the macros' GDS cells are empty.
-* The coupling run bounds the chip's M7 wires on data nets with factors 2 and 0. On clock
-  nets the figure is an estimate.
+  estimates, and the macros' GDS cells are empty. Sign-off notes this too.
+* The coupling run bounds the chip's M7 wires on data nets with factors 2 (setup) and 0
+  (hold). On clock nets they move launch and capture alike, so the clock's share of the
+  figure is an estimate.
 * There was no working ECO stage at release 1.0; version 1.1 added one.
-* The ECO's site rule, which keeps new cells' M1 and M2 shapes clear of kept wiring, is the
-  project's reading of the technology's spacing rules; sign-off's DRC (on its sample) and
-  LVS confirmed version 1.1.
 * The hand-off SDC names a register clock pin of the netlist, so it serves the block's own
   netlist with its SPEF. At chip level the port budgets count from the mean arrival given
   in the integration notes.
+* The free branch of ``clk`` still spreads 26 ps at SS, with the registers of the gain
+  table latest. The tree meets its 30 ps bound, and sign-off's clock and port-skew checks
+  pass.
 
 Not checked
 ~~~~~~~~~~~
 
-* DRC outside sign-off's sample (44 of the die's 216 windows).
+* DRC outside sign-off's sample. Each sign-off runs the kit flow's deck on a sample of the
+  die's 10 um windows (44 of 216 for this outline), as the command documents. About 26,000
+  markers a run lie in 15 or 16 rules that stock blocks also break, and are not judged.
 * LVS at device level, since ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-  vias to the cells' pins.
+  vias to the cells' pins and extracted no device.
 * Equivalence with ``scan_en`` = 1.
 * A chip-level route on the abstract, the chip's flat timing, noise and glitch analysis,
   and a typical-corner view.
