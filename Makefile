@@ -24,7 +24,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(LOGS)/stage_times.txt
 
-.PHONY: synth floorplan pdn scan place stitch cts route gds views check-views check-m7 ci-flow check-floorplan early signoff pictures coupling clock-map hold-drift eco-rehearsal release clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts route gds views check-views check-m7 ci-flow check-floorplan early signoff pictures coupling clock-map hold-drift breakdown eco-rehearsal release clean-flow
 
 synth: $(DESIGN_BUILD)/1_synth.v
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb
@@ -197,6 +197,18 @@ clock-map: $(DESIGN_BUILD)/6_final.odb
 hold-drift: $(DESIGN_BUILD)/6_final.odb
 	for stage in cts grt final; do HOLD_STAGE=$$stage $(OPENROAD) flow/hold_endpoints.tcl > $(LOGS)/hold_$$stage.log 2>&1; done
 	python3 flow/hold_drift.py $(DESIGN_BUILD)/reports $$(sed -n 's/^set hold_margin //p' flow/setup.tcl) | tee $(DESIGN_BUILD)/reports/hold_drift.txt
+
+# Hold buffers by the endpoint they protect, repair buffers by cause, the workload's
+# power by group and unit, register groups and cells, from a routed build and its
+# sign-off run. For the ECO's build, set DESIGN_BUILD and ROUTED=1, BREAKDOWN_POWER to
+# its sign-off power folder and BREAKDOWN_LOGS to both builds' log folders.
+BREAKDOWN_POWER ?= $(BUILD)/signoff/kandy_sse/power
+BREAKDOWN_LOGS ?= $(LOGS)
+breakdown: $(DESIGN_BUILD)/6_final.odb
+	mkdir -p $(LOGS)
+	$(TIMED) openroad -no_init -threads 4 -exit flow/breakdown.tcl 2>&1 | tee $(LOGS)/breakdown.log
+	BREAKDOWN_POWER=$(BREAKDOWN_POWER) BREAKDOWN_LOGS='$(BREAKDOWN_LOGS)' $(TIMED) $(PYTHON_EXE) flow/breakdown.py \
+	  2>&1 | tee -a $(LOGS)/breakdown.log
 
 # Timing with a chip wire on every reserved M7 track, which sign-off extracts empty
 coupling: $(DESIGN_BUILD)/6_final.odb
