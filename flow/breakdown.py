@@ -43,9 +43,14 @@ def median(values):
     return statistics.median(values) if values else float("nan")
 
 
+def shown(value, spec):
+    if isinstance(value, float) and value != value:
+        return "-"
+    return format(value, spec) if spec else str(value)
+
+
 def text_table(header, rows, formats):
-    cells = [header] + [[format(value, spec) if spec else str(value) for value, spec in zip(row, formats)]
-                        for row in rows]
+    cells = [header] + [[shown(value, spec) for value, spec in zip(row, formats)] for row in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     lines = []
     for number, row in enumerate(cells):
