@@ -170,5 +170,5 @@ chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.r
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
 ``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
 the last mutant, sign-off's DRC on more windows), ``r08_closure.rst`` (clock tree, hold margin
-and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt), ``r13_eco.rst`` (version 1.1 signed off and released). From r05 on the area is the flow's design area (standard
+and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt), ``r13_eco.rst`` (version 1.1 signed off and released), ``r14_breakdown.rst`` (version 1.1's routed block taken apart before version 1.2). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.
