@@ -1,9 +1,6 @@
 # Kandy-SSE abstract and netlist for chip integration
 
-# The shared setup asks for 8 threads. This run keeps the count given on the command line.
-set threads [ord::thread_count]
 source flow/setup.tcl
-set_thread_count $threads
 read_db $build_dir/6_final.odb
 
 set block [ord::get_db_block]

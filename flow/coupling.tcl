@@ -1,9 +1,6 @@
 # Kandy-SSE timing with a chip wire on every reserved M7 track
 
-# The shared setup asks for 8 threads. This run keeps the count given on the command line.
-set threads [ord::thread_count]
 source flow/setup.tcl
-set_thread_count $threads
 
 set odb $build_dir/6_final.odb
 if {[info exists ::env(COUPLING_ODB)]} {
@@ -238,7 +235,7 @@ foreach parasitics {baseline filled} {
       set ::env(COUPLING_FAST_SPEF) $coupling/filled_hold.spef
     }
     file delete $coupling/${run}_result.tcl
-    if {[catch {exec openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr}]} {
+    if {[catch {exec openroad -no_init -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr}]} {
       utl::error FLW 717 "the timing session $run failed"
     }
     set file [open $coupling/${run}_result.tcl]

@@ -58,7 +58,7 @@ detailed_placement
 # The builder's dummy loads are left out, since the tree nets are split below instead. In
 # run r07 a dummy load sat on the most heavily loaded net of the free tree.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$clock_tree_options
 
 # Macro clock buffers
 # Each register file gets a clock buffer of its own beside its clock pins, fed from the
@@ -274,7 +274,7 @@ source flow/timing_report.tcl
 # the fast one, with the margin of the stage setup.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,7 +1,7 @@
 # Kandy-SSE routing: global route, repair, antennas, detailed route, fill
 
 source flow/setup.tcl
-read_db $build_dir/4_cts.odb
+read_db $build_dir/$::env(ROUTE_START).odb
 set ::clock_tree_built 1
 read_constraints
 check_constrained
@@ -35,7 +35,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt

@@ -2,7 +2,6 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
-set_thread_count 8
 
 # Timing-arc warnings from the kit's own Liberty, and the register file's one typical
 # view, which both corners read
@@ -58,12 +57,36 @@ proc set_layer_ranges {} {
 }
 
 # Hold margin
-# Hold is repaired after the clock tree and again after global routing, each time to
-# 15 ps. At the endpoints that repair left within 5 ps of its margin, the extracted
-# slack at FF came out at most 7 ps below the stage's estimate (run r07). 6 ps more are
-# kept for the chip's flat timing, which reads a block's hold a few ps worse than the
-# block alone, and 2 ps for port paths, whose reference arrival sign-off measures itself.
-set hold_margin 15
+# Each build passes its own (HOLD_MARGIN, in ps), and its derivation stands beside it in
+# the Makefile. The stages repair hold to it at FF after the clock tree and again after
+# global routing. Checks that repair nothing run without it.
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
+
+# Build settings
+# Release 1.0's choices stand here. A later version's build names a file of its own
+# (BUILD_SETTINGS) that sets its choices on top.
+set scan_order location
+set clock_tree_options {}
+set hold_buffers {}
+set spare_fraction 0
+if {[info exists ::env(BUILD_SETTINGS)] && $::env(BUILD_SETTINGS) ne ""} {
+  source $::env(BUILD_SETTINGS)
+}
+
+# Hold repair
+# A build that names hold buffers frees them from the don't-use list for hold repair
+# alone, and bars them again afterwards, so that no other repair picks them.
+proc repair_hold {} {
+  if {[llength $::hold_buffers]} {
+    unset_dont_use $::hold_buffers
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[llength $::hold_buffers]} {
+    set_dont_use $::hold_buffers
+  }
+}
 
 proc write_stage {name} {
   write_db $::build_dir/$name.odb

@@ -61,6 +61,38 @@ proc serpentine {members} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Order by clock branch
+# Where the build asks for it, a chain takes its band's free flops first and then each
+# gated branch in turn from west to east, each in its own serpentine. A link then crosses
+# between branches a few times a chain at most, and the other links join flops a few
+# microns apart on one branch, which the tree builder mostly puts on one leaf.
+proc branch_serpentine {members} {
+  set parts {}
+  foreach member $members {
+    dict lappend parts [lindex $member 3] $member
+  }
+  set gated {}
+  dict for {branch part} $parts {
+    if {$branch eq ""} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part]}]
+    lappend gated [list $branch $mean]
+  }
+  set ordered {}
+  if {[dict exists $parts ""]} {
+    set ordered [serpentine [dict get $parts ""]]
+  }
+  foreach entry [lsort -real -index 1 $gated] {
+    lappend ordered {*}[serpentine [dict get $parts [lindex $entry 0]]]
+  }
+  return $ordered
+}
+proc chain_order {members} {
+  if {$::scan_order eq "branch"} {
+    return [branch_serpentine $members]
+  }
+  return [serpentine $members]
+}
+
 # A chain ends on a flop of the free clock, so that the scan output's register sits on
 # the main tree like the other port registers, and never on a synchronizer's first
 # stage. It starts on a free flop too. The flop nearest each end that qualifies is moved
@@ -107,12 +139,12 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < 15} {incr chain} {
   set length [expr {$count / 15 + ($chain < $count % 15)}]
-  lappend chains [settle_ends [serpentine [lrange $clk_flops $start [expr {$start + $length - 1}]]]]
+  lappend chains [settle_ends [chain_order [lrange $clk_flops $start [expr {$start + $length - 1}]]]]
   incr start $length
 }
 
 # Chain 15
-lappend chains [settle_ends [serpentine [dict get $flops pclk]]]
+lappend chains [settle_ends [chain_order [dict get $flops pclk]]]
 
 # Stitching
 # Each scan input and output gets its own buffer, the input's at the port and the
