@@ -13,6 +13,20 @@ ORFS_WORK := $(abspath $(BUILD)/orfs)
 export BUILD_DIR := $(DESIGN_BUILD)
 export PYTHON_EXE ?= python3
 
+# Build settings of release 1.0 and of the ECO on it. Version 1.2's build passes its own
+# on make's command line (see Version 1.2 below).
+#
+# Hold margin (ps). At the endpoints that repair left within 5 ps of its margin, the
+# extracted slack at FF came out at most 7 ps below the stage's estimate (run r07). 6 ps
+# more are kept for the chip's flat timing, which reads a block's hold a few ps worse
+# than the block alone, and 2 ps for port paths, whose reference arrival sign-off
+# measures itself.
+HOLD_MARGIN := 15
+BUILD_SETTINGS :=
+ROUTE_START := 4_cts
+VERSION :=
+export HOLD_MARGIN BUILD_SETTINGS ROUTE_START
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/kandy_sse_func.sdc
 
@@ -40,7 +54,7 @@ gds: $(DESIGN_BUILD)/6_final.gds
 # rewritten only when that content changes, so a kept build survives a checkout whose
 # files carry new dates, and a changed script reruns its stage and the ones after it.
 STAMPS := $(DESIGN_BUILD)/stamps
-STAGE_SCRIPTS := flow/setup.tcl $(FUNC_SDC)
+STAGE_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(BUILD_SETTINGS)
 SYNTH_INPUTS := $(RTL) design.json flow/config.mk $(FUNC_SDC)
 SYNTH_SETTINGS := $(DONT_USE)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(STAGE_SCRIPTS)
@@ -49,6 +63,7 @@ SCAN_INPUTS := flow/scan.tcl $(STAGE_SCRIPTS)
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(STAGE_SCRIPTS)
 STITCH_INPUTS := flow/stitch.tcl $(STAGE_SCRIPTS)
 CTS_INPUTS := flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl flow/clock_sinks.tcl $(STAGE_SCRIPTS)
+SPARES_INPUTS := flow/spares.tcl $(STAGE_SCRIPTS)
 ROUTE_INPUTS := flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl flow/clock_sinks.tcl $(STAGE_SCRIPTS)
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := flow/abstract.tcl flow/views.tcl $(STAGE_SCRIPTS)
@@ -58,15 +73,18 @@ ECO_REHEARSAL_INPUTS := flow/eco_rehearsal.tcl flow/eco_route.tcl flow/eco_route
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS) $(LOGS)
-	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); echo '$($(shell echo $* | tr a-z A-Z)_SETTINGS)'; } > $@.new
+	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); echo '$($(shell echo $* | tr a-z A-Z)_SETTINGS)'; \
+	  echo 'hold margin $(HOLD_MARGIN), route start $(ROUTE_START), threads $(THREADS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis through ORFS
+# Synthesis through ORFS. Version 1.2 has a rule of its own, below.
+ifneq ($(VERSION),1_2)
 $(DESIGN_BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	mkdir -p $(LOGS)
 	$(TIMED) $(ORFS) clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/kandy_sse/base/synth_stat.txt $(DESIGN_BUILD)/1_synth_stat.txt
+endif
 
 # Own stages in OpenROAD
 $(DESIGN_BUILD)/2_floorplan.odb: $(DESIGN_BUILD)/1_synth.v $(STAMPS)/floorplan.sha
@@ -87,11 +105,14 @@ $(DESIGN_BUILD)/4_1_stitch.odb: $(DESIGN_BUILD)/3_place.odb $(STAMPS)/stitch.sha
 $(DESIGN_BUILD)/4_cts.odb: $(DESIGN_BUILD)/4_1_stitch.odb $(STAMPS)/cts.sha
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
+$(DESIGN_BUILD)/4_2_spares.odb: $(DESIGN_BUILD)/4_cts.odb $(STAMPS)/spares.sha
+	$(TIMED) $(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/4_2_spares.log
+
 # A routed database made elsewhere, such as an ECO's, is taken as it stands (ROUTED=1).
 ifeq ($(ROUTED),1)
 $(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.gds: ;
 else
-$(DESIGN_BUILD)/6_final.odb: $(DESIGN_BUILD)/4_cts.odb $(STAMPS)/route.sha
+$(DESIGN_BUILD)/6_final.odb: $(DESIGN_BUILD)/$(ROUTE_START).odb $(STAMPS)/route.sha
 	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 $(DESIGN_BUILD)/6_final.def: $(DESIGN_BUILD)/6_final.odb ;
@@ -107,6 +128,15 @@ VIEWS := $(DESIGN_BUILD)/views
 VIEW_FILES := kandy_sse.gds kandy_sse.lef kandy_sse.v kandy_sse_slow.lib kandy_sse_fast.lib \
   kandy_sse_slow.spef kandy_sse_fast.spef kandy_sse_func_slow.sdc kandy_sse_func_fast.sdc \
   kandy_sse_shift_slow.sdc kandy_sse_shift_fast.sdc kandy_sse_clock_arrival.txt
+
+# From version 1.2 on, the scan chain table is a view too, since the chip regenerates its
+# scan patterns for a new layout.
+ifeq ($(VERSION),1_2)
+VIEW_FILES += kandy_sse_scan_chains.tsv
+$(VIEWS)/kandy_sse_scan_chains.tsv: $(DESIGN_BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(DESIGN_BUILD)/4_scan_chains.tsv $@
+endif
 
 # Files that no rule makes, such as views of earlier builds, are removed so that the
 # folder holds the hand-off alone.
@@ -163,15 +193,34 @@ ci-flow: $(DESIGN_BUILD)/2_scan.odb
 
 # Sign-off's constraint and tap checks, by default on the placed database
 EARLY_ODB ?= $(DESIGN_BUILD)/3_place.odb
+SIGNOFF_CONFIG := signoff/kandy_sse.toml
 early:
-	signoff run signoff/kandy_sse.toml --early $(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB)
 
-# Sign-off: every stage to GDS and the views, of release 1.0 and of the ECO, then the
-# signoff command and the project's own scripts on each. Both run even if the first
-# fails. The summaries are written to reports/signoff_summary.txt in each build folder.
-signoff: route gds views eco eco-views
+# Sign-off: every stage to GDS and the views of release 1.0, the ECO and version 1.2,
+# then the signoff command and the project's own scripts on each. Release 1.0 with the
+# ECO and version 1.2 are built side by side, after the ECO's synthesis, which both
+# read. Since the stage scripts are shared, the routed databases of releases 1.0 and 1.1
+# must equal their recorded checksums. Every sign-off runs even if another fails, and
+# the summaries are written to reports/signoff_summary.txt in each build folder.
+RELEASED := runs/released_databases.sha256
+.PHONY: released-builds released-check
+released-builds: route gds views eco eco-views
+
+released-check:
+	sed 's|  build/|  $(BUILD)/|' $(RELEASED) | sha256sum --strict -c
+
+signoff:
+	$(MAKE) eco-synth
+	$(MAKE) -j2 released-builds v1_2-views
 	status=0; \
-	THREADS=$(THREADS) bash flow/signoff.sh || status=1; \
+	$(MAKE) released-check || status=1; \
+	THREADS=$(THREADS) bash flow/signoff.sh > $(LOGS)/signoff.log 2>&1 & first=$$!; \
+	THREADS=$(V12_THREADS) SIGNOFF_CONFIG=$(V12_CONFIG) SIGNOFF_BUILD=$(V12_BUILD) XPROP_SOURCE=$(V12_BUILD)/source \
+	  HOLD_BUFFER_AIM=$(V12_HOLD_BUFFER_AIM) \
+	  bash flow/signoff.sh 2>&1 | tee $(V12_BUILD)/logs/signoff.log || status=1; \
+	wait $$first || status=1; \
+	cat $(LOGS)/signoff.log; \
 	THREADS=$(THREADS) SIGNOFF_CONFIG=signoff/kandy_sse_$(ECO).toml SIGNOFF_BUILD=$(ECO_BUILD) \
 	  FLOORPLAN_ODB=$(DESIGN_BUILD)/2_floorplan.odb XPROP_SOURCE=$(ECO_SOURCE) bash flow/signoff.sh || status=1; \
 	exit $$status
@@ -181,6 +230,8 @@ release: signoff
 	signoff run signoff/kandy_sse.toml --release -j $(THREADS) --out $(BUILD)/signoff/release 2>&1 | tee $(LOGS)/release.log
 	signoff run signoff/kandy_sse_$(ECO).toml --release -j $(THREADS) --out $(BUILD)/signoff/release_$(ECO) 2>&1 \
 	  | tee $(ECO_LOGS)/release.log
+	signoff run $(V12_CONFIG) --release -j $(V12_THREADS) --out $(BUILD)/signoff/release_$(V12) 2>&1 \
+	  | tee $(V12_BUILD)/logs/release.log
 
 # Layout, placement and congestion pictures of the routed block. The GUI runs without a
 # display, and the larger font keeps the legend readable when a picture is shown small.
@@ -196,7 +247,7 @@ clock-map: $(DESIGN_BUILD)/6_final.odb
 # against the extracted result, for the endpoints that repair left near its margin
 hold-drift: $(DESIGN_BUILD)/6_final.odb
 	for stage in cts grt final; do HOLD_STAGE=$$stage $(OPENROAD) flow/hold_endpoints.tcl > $(LOGS)/hold_$$stage.log 2>&1; done
-	python3 flow/hold_drift.py $(DESIGN_BUILD)/reports $$(sed -n 's/^set hold_margin //p' flow/setup.tcl) | tee $(DESIGN_BUILD)/reports/hold_drift.txt
+	python3 flow/hold_drift.py $(DESIGN_BUILD)/reports $(HOLD_MARGIN) | tee $(DESIGN_BUILD)/reports/hold_drift.txt
 
 # Hold buffers by the endpoint they protect, repair buffers by cause, the workload's
 # power by group and unit, register groups and cells, from a routed build and its
@@ -225,6 +276,8 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_ORFS_WORK := $(abspath $(BUILD)/orfs_$(ECO))
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
+# Version 1.2 reads this synthesis too, so its thread count stays the release's in any build.
+ECO_THREADS := 8
 ECO_TIMED = /usr/bin/time -f '$(@F): %e s' -a -o $(ECO_LOGS)/stage_times.txt
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v)
 ECO_SYNTH_INPUTS := eco/$(ECO)/rtl.patch $(RTL) eco/$(ECO)/design.json flow/config.mk $(FUNC_SDC)
@@ -251,7 +304,7 @@ ifneq ($(ROUTED),1)
 eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/eco_synth.sha | $(ECO_SOURCE)/applied
 	$(ECO_TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
-	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))'))" \
 	  clean_synth synth 2>&1 | tee $(ECO_LOGS)/1_synth.log
 	cp $(ECO_ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
@@ -263,6 +316,7 @@ $(ECO_BUILD)/eco_patch.v: $(ECO_STAMPS)/eco_patch.sha
 	PATCH_SOURCE=eco/$(ECO)/patch.v PATCH_TOP=kandy_eco_$(ECO) PATCH_NETLIST=$@ \
 	  yosys -q -l $(ECO_LOGS)/eco_patch.log -c flow/eco_patch.tcl > /dev/null
 
+ifeq ($(VERSION),)
 # The ECO stage on release 1.0's routed database. That database is an input by content,
 # so that a rerouted but equal 1.0 leaves the ECO as it is.
 ECO_STAGE_INPUTS := flow/eco_$(ECO).tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/timing_report.tcl \
@@ -280,6 +334,7 @@ $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(STAMPS)/gds.sha
 	$(ECO_TIMED) $(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
+endif
 endif
 
 # Version 1.1's views, by the same rules from the ECO's build folder
@@ -299,3 +354,46 @@ $(DESIGN_BUILD)/reports/eco_rehearsal_result.txt: $(DESIGN_BUILD)/6_final.odb $(
 
 clean-flow:
 	rm -rf $(DESIGN_BUILD) $(ORFS_WORK)
+
+# Version 1.2: version 1.1's function built again, for less area and power, with spare
+# cells. Its source is version 1.1's patched copy with the patches in v1_2/ on top, and
+# its choices are the settings of its own build, passed on make's command line to the
+# same stage scripts, so that `make v1_2-route` runs `make route` for it. Its thread count
+# is its own, so that it runs beside release 1.0's build, and fixed, so that its runs
+# repeat.
+#
+# Hold margin (ps): 15 as in release 1.0 until version 1.2's own drift is measured.
+V12 := 1_2
+V12_BUILD := $(BUILD)/kandy_sse_$(V12)
+V12_CONFIG := signoff/kandy_sse_$(V12).toml
+V12_THREADS := 7
+V12_HOLD_BUFFER_AIM := 1700
+V12_MAKE := $(MAKE) VERSION=$(V12) DESIGN_BUILD=$(V12_BUILD) ORFS_WORK=$(abspath $(BUILD)/orfs_$(V12)) \
+  THREADS=$(V12_THREADS) HOLD_MARGIN=15 BUILD_SETTINGS=flow/settings_$(V12).tcl ROUTE_START=4_2_spares \
+  SIGNOFF_CONFIG=$(V12_CONFIG)
+
+v1_2-%:
+	$(V12_MAKE) $*
+
+ifeq ($(VERSION),1_2)
+V12_SOURCE := $(DESIGN_BUILD)/source
+V12_PATCHES := $(sort $(wildcard v1_2/*.patch))
+SOURCE_INPUTS := $(ECO_PATCHES) $(V12_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v)
+SYNTH_INPUTS := $(ECO_PATCHES) $(V12_PATCHES) $(RTL) v1_2/design.json flow/config.mk $(FUNC_SDC)
+
+.PHONY: source
+source: $(V12_SOURCE)/applied
+$(V12_SOURCE)/applied: $(STAMPS)/source.sha
+	rm -rf $(V12_SOURCE)
+	mkdir -p $(V12_SOURCE)
+	cp -r rtl model tb $(V12_SOURCE)/
+	for patch in $(ECO_PATCHES) $(V12_PATCHES); do patch -p1 -s -d $(V12_SOURCE) < $$patch; done
+	touch $@
+
+$(DESIGN_BUILD)/1_synth.v: $(STAMPS)/synth.sha | $(V12_SOURCE)/applied
+	mkdir -p $(LOGS)
+	$(TIMED) $(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("v1_2/design.json"))["files"]))'))" \
+	  clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_WORK)/results/asap7/kandy_sse/base/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/kandy_sse/base/synth_stat.txt $(DESIGN_BUILD)/1_synth_stat.txt
+endif

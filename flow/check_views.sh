@@ -52,6 +52,13 @@ step manifest manifest
 step abstract openroad -no_init -threads "$threads" -exit flow/check_abstract.tcl
 step gds "${PYTHON_EXE:-python3}" flow/check_gds.py "$CHECK_VIEWS/kandy_sse.gds" "$CHECK_VIEWS/kandy_sse.lef"
 step liberty "${PYTHON_EXE:-python3}" flow/check_liberty.py "$CHECK_VIEWS"
+names="manifest abstract gds liberty timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast"
+
+# From version 1.2 on, the manifest lists the scan chain table, which must match the netlist.
+if grep -q '  kandy_sse_scan_chains.tsv$' "$CHECK_VIEWS/MANIFEST.sha256" 2>/dev/null; then
+  step chains python3 flow/check_chains.py "$CHECK_VIEWS"
+  names="$names chains"
+fi
 
 # The four timing sessions share the threads.
 timing_threads=$(( threads / 4 > 0 ? threads / 4 : 1 ))
@@ -64,7 +71,6 @@ done
 wait
 
 # Excerpt for the run record
-names="manifest abstract gds liberty timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast"
 {
   echo "check-views on $CHECK_VIEWS"
   echo
@@ -82,6 +88,7 @@ names="manifest abstract gds liberty timing_func_slow timing_func_fast timing_sh
 } > "$excerpt"
 cat "$excerpt"
 
+expected=$(echo $names | wc -w)
 passed=$(cat "$logs"/*.result | grep -c ' pass ')
-echo "$passed of 8 read-back steps passed"
-[ "$passed" -eq 8 ]
+echo "$passed of $expected read-back steps passed"
+[ "$passed" -eq "$expected" ]

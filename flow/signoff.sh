@@ -1,6 +1,6 @@
 #!/bin/bash
-# Sign-off of a routed kandy_sse, release 1.0 or an ECO: the signoff command, then the
-# project's own scripts
+# Sign-off of a routed kandy_sse, release 1.0, the ECO or version 1.2: the signoff
+# command, then the project's own scripts
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -55,7 +55,22 @@ clock_figures() {
     done
   done
   BUILD_DIR="$build" openroad -no_init -threads "$threads" -exit flow/clock_map.tcl || missing=1
+  hold_buffers || missing=1
   return $missing
+}
+
+# Hold buffers by cell, counted in the routed DEF. A build that sets an aim
+# (HOLD_BUFFER_AIM) fails above it.
+hold_buffers() {
+  local def=$build/6_final.def
+  [ -s "$def" ] || { echo "no DEF at $def"; return 1; }
+  local counts
+  counts=$(awk '$1 == "-" && $2 ~ /^hold[0-9]+$/ {print $3}' "$def" | sort | uniq -c)
+  local total
+  total=$(echo "$counts" | awk '{sum += $1} END {print sum + 0}')
+  echo "hold buffers: $total${HOLD_BUFFER_AIM:+ (aim $HOLD_BUFFER_AIM or fewer)}"
+  echo "$counts"
+  [ -z "${HOLD_BUFFER_AIM:-}" ] || [ "$total" -le "$HOLD_BUFFER_AIM" ]
 }
 
 # The constraints set no transition limit on clock paths, so there is no clock-path slew
