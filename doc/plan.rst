@@ -1118,3 +1118,142 @@ its ``[frozen]`` table. Its goals bound what the change may cost, from the chang
   every kept net held but the new cells where detailed placement put them, kept M2 wires
   crossed new flops' pins (run r12). The bound stayed as set. Run r13 met it with the
   placement on sites clear of kept wiring and the held-net reroute above.
+
+Version 1.2: area and power recovery
+------------------------------------
+
+Version 1.2 implements version 1.1's function again, with fewer cells, less power and a set
+of spare cells for later metal-only fixes. The register map is unchanged (``ID`` still reads
+version 2), and so are the outline, the pins and their order, so the chip's floorplan and
+its routes over the block stay. It is a new layout, though, so the chip takes its full set
+of views and regenerates its scan patterns (the integration notes, section Version 1.2).
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+The source is version 1.1's patched copy with the patches in ``v1_2/`` on top, applied by
+``make v1_2-source`` in ``build/kandy_sse_1_2/source``. The only patch gates the clock of
+the gain table (below). The testbench and the model are version 1.1's.
+
+Release 1.0, the ECO and version 1.2 share the stage scripts. Version 1.2's choices are
+settings of its own build: ``flow/settings_1_2.tcl``, which ``flow/setup.tcl`` sources on
+top of release 1.0's values, and the hold margin, the stage that routing starts from and
+the thread count, which the Makefile passes (``make v1_2-route`` runs ``make route`` with
+them, in ``build/kandy_sse_1_2``). Release 1.0's settings give its stages exactly as
+before: with them the stitch and clock-tree stages rebuilt run r13's databases byte for
+byte (run r14), and ``make signoff`` compares the routed databases of releases 1.0 and 1.1
+with their recorded SHA-256 (``runs/released_databases.sha256``) and fails on any
+difference. Version 1.2 runs with 7 threads, so that it can build beside release 1.0's
+8, and always with 7, so that its runs repeat.
+
+Breakdown of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r14 took version 1.1's routed block apart (``make breakdown``). Of the workload's
+73.25 mW at TT, the six macros take a fixed 51.09 mW (33.09 mW from their typical view and
+the 3 mW each that the drop budget assumes), so the logic takes 22.16 mW: 5.68 mW in the
+clock network, 6.97 mW in the registers, 6.93 mW in combinational logic, 2.06 mW in the
+nets of repair_design's buffers and 0.46 mW in the hold buffers. The figures that decide
+the methods:
+
+* The 3,419 hold buffers (all ``BUFx2``, 249 um2) are cheap in power, 0.135 uW each. 1,933
+  of them sit on scan links, and the 515 links that cross between clock branches (8% of the
+  links) carry 1,059. Within one branch a link needs 13 to 20 ps, less than a flop's 30.6 ps
+  clock-to-QN at FF, so only the 15 ps margin pushes it over. Across branches the common
+  clock path ends at the root and the check asks for 36 ps. 586 more protect input-port
+  paths, whose minimum input delay is 0.
+* The 2,333 buffers of repair_design came from slew and capacitance repair in placement.
+  Their power is the switching of the nets they drive, which the drivers would carry
+  without them, so removing them would save little.
+* The clock network's 5.68 mW is mostly its 599 leaf buffers (6.1 uW each), which drive
+  about 10 registers each.
+* The gain table's 352 flops never change on the workload and are clocked on every cycle:
+  0.52 mW. No other register group on the free clock would save more than 0.13 mW with a
+  gate, and the larger ones (accumulator, censor and power pipelines) have no enable in the
+  RTL.
+* Leakage is 0.89 mW in all, 0.77 mW of it in the macros, and 8.1% of the cells are SLVT.
+
+Methods and estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each method was tried at the clock-tree stage on release 1.0's placement before it was
+kept (run r14, section Trials at the clock-tree stage). The estimates for version 1.2
+against version 1.1's routed figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - method
+     - what the trial or the breakdown shows
+     - cells and area
+     - power at TT
+   * - scan chains by clock branch
+     - links across branches 516 to 51, hold endpoints 1,943 to 1,549
+     - -330 hold buffers, -32 um2
+     - -0.04 mW
+   * - the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) for hold repair alone
+     - 1,795 hold buffers against 3,323 ``BUFx2``; one ``HB4xp67`` gives three ``BUFx2``'s
+       delay in 47% of their area
+     - -1,530 hold buffers, -59 um2
+     - -0.2 mW
+   * - leaf clusters of up to 20 registers within 30 um
+     - 327 leaf buffers against 599, clock network -35% at FF, spread at SS 30.5 ps
+     - -270 clock buffers, +100 hold buffers, -92 um2
+     - -2.0 mW
+   * - gain table behind a clock gate
+     - 352 flops that hold on every workload cycle
+     - +1 clock gate
+     - -0.52 mW
+   * - spare cells, 1% of the cells
+     - placed after the clock tree, inputs tied
+     - +570 cells, about +70 um2
+     - under +0.01 mW
+   * - downsizing and Vt swap (``repair_timing -recover_power``)
+     - -23 um2, no power change at FF, total negative slack -0.3 to -6.4 ns at SS
+     - not used
+     - not used
+
+The gain table is written only by GAIN writes and resets synchronously, so its 352 flops
+now take their clock from a fourth ``kandy_clock_gate``, in the register file, enabled by
+reset or by a write to the GAIN words. Each word's own enable stays in its D logic, and
+``scan_en`` forces the gate open as it does the other three. Sign-off's equivalence
+compares version 1.2's netlist with version 1.1's synthesis, and on a trial with the gated
+synthesis it proved every register's next state and clock equal (run r14).
+
+The hold margin stays at 15 ps for the first build. Version 1.2's own drift from the
+clock-tree and global-route estimates to the extracted slack is measured on it
+(``make v1_2-hold-drift``), and the margin is derived again from that figure.
+
+Together the estimates give about 1,650 hold buffers (1,563 after the clock tree in trial
+f, and some 90 after global routing as in release 1.0), a cell area of about 7,750 um2 and
+about 70.5 mW. The power estimate scales the clock network's trial figure, taken at FF
+with the tool's default activity, to the workload at TT by the same ratio, which is the
+least certain step.
+
+Goals
+~~~~~
+
+Set from those estimates before the first version 1.2 build, in
+``signoff/kandy_sse_1_2.toml`` with the project's own step for the hold buffers:
+
+* ``power_mw`` at most 72.0, the estimate with 1.5 mW for the scaling of the clock figure,
+  and below version 1.1's 73.25 mW.
+* ``cell_area_um2`` at most 7,800, the estimate with 50 um2 for repair after global routing,
+  and below version 1.1's 7,861.8 um2.
+* ``setup_slack_ns`` at least 0.010, which keeps room for later ECOs.
+* hold buffers at most 1,700, reported and judged by the ``clock_tree`` step of
+  ``flow/signoff.sh``.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` runs after the clock tree and before routing (``4_2_spares.odb``). It
+adds about 1% of the placed cells as spares, in groups of 20 to 30 cells spread over each
+unit's area, with each unit's share in proportion to its cells: inverters, NAND2, NOR2,
+AOI21, OAI21 and AO22 gates (the kit has no mux cell, and AO22 serves as one) and SDFHx1
+scan flops. Every input, clock and scan enable included, is tied low by the group's own
+``TIELOx1``, and the outputs stay open. The names start with ``spare_``. The gates carry
+don't-touch so that repair leaves them alone, and the flops carry none, since a don't-touch
+flop stops the tree builder. The spare flops join no chain and no clock tree, and the
+stitch stage, the clock reports and the scan shift step skip them by name.

@@ -335,6 +335,49 @@ Figures for the comparison with version 1.2
    * - SLVT share
      - 8.1% of cells
 
+Trials at the clock-tree stage
+------------------------------
+
+Each method that the breakdown points at was tried on release 1.0's placed database
+(``3_place.odb`` of run r13's fresh build, whose cells are version 1.1's but for the ECO's
+142), through the stitch and clock-tree stages with 4 threads, with the settings that
+version 1.2's build now names (``flow/settings_1_2.tcl``). The figures are the clock-tree
+stage's own, on placement parasitics: the hold repair's ``RSZ-0046`` and ``RSZ-0032`` lines,
+the design area, the worst slacks, the spread of the free registers' clock arrivals at SS
+(``reports/4_cts_clock.txt``), and the clock group of ``report_power`` at FF with the tool's
+default activity, which for a clock network is exact. The same stages with release 1.0's
+settings rebuilt its ``4_1_stitch.odb``, ``4_cts.odb`` and chain table byte for byte, so the
+shared scripts still give release 1.0's stages::
+
+   trial  scan order  hold cells  leaf clusters      hold endpoints  hold buffers  area um2  setup WNS  free spread SS  clock mW FF
+   1.0    location    BUFx2       builder's default            1943          3323      9608      -16.2            22.2        11.5
+   a      location    HB          builder's default            1943          1795      9549      -16.2            22.2           -
+   c      branch      BUFx2       builder's default            1549          2538      9552      -16.2            22.2           -
+   b      branch      HB          builder's default            1549          1467      9517      -16.2            22.2        11.5
+   f      branch      HB          20 sinks, 30 um              1592          1563      9425        0.0            27.0        7.47
+   h      branch      HB          30 sinks, 40 um              1530          1508      9391       -1.6            35.2        6.28
+   d      branch      HB          24 sinks, 60 um              1522          1458      9399        0.0            44.2        6.84
+   e      branch      HB          as d, BUFx6f leaves          1555          1488      9378        0.0            43.7        5.81
+
+Ordering the chains by branch (a to b) took the hold endpoints from 1,943 to 1,549 and the
+links across branches from 516 to 51. The kit's hold buffers (1.0 to a) did the same repair
+with 1,795 buffers in place of 3,323. The builder's default leaf clusters hold about 10
+registers each (599 leaf buffers); clusters of up to 20 within 30 um (trial f) gave 327 and
+cut the clock network's power by 35%, while the free registers' spread at SS stayed at
+27 ps and all registers' at 30.5 ps. Wider clusters cut more but spread the arrivals by 35 to
+44 ps, past the plan's bound of about 30 ps, so trial f's clusters were chosen.
+
+``repair_timing -recover_power 100`` with a 10 ps setup margin was tried on trial b's
+clock-tree database. In 615 s it resized 2,296 cells for 23 um2 (0.2%), left the clock
+group and the switching power at FF unchanged and the leakage 8 uW lower, and took the
+total negative slack at SS from -0.3 ns to -6.4 ns. It is not used.
+
+The gain table's clock gate (the patch now in ``v1_2/``) was synthesised on version 1.1's
+patched copy, linked into a database without layout, and compared by sign-off's
+equivalence check with version 1.1's own synthesis (``signoff run --only equiv`` on a
+scratch configuration): ``PASS equiv 6 of 6 items passed``, with "6522 of 6522 registers'
+next states proved equal" and "6522 of 6522 registers' clocks and edges proved equal".
+
 Checks of the scripts
 ---------------------
 
