@@ -246,11 +246,15 @@ foreach name {VDD VSS} {
 verdict reserved_m7 [llength $faults] [expr {[llength $faults] ? [join [lrange $faults 0 9] "; "] : "$tracks tracks blocked over the full height, no supply shape on one"}]
 
 # Scan: no plain flop but the reset synchronizers' asynchronous ones
+# Spare flops (spare_*) have SI and SE tied low and are counted apart.
 set plain {}
 set scan 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match spare_* [$inst getName]] && [string match SDF* $master]} {
+    incr spares
+  } elseif {[string match SDF* $master]} {
     incr scan
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
@@ -261,7 +265,7 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-verdict scan [expr {[llength $plain] || !$scan}] [expr {[llength $plain] ? [join [lrange $plain 0 9] "; "] : "$scan scan flops, no other flop outside the reset synchronizers"}]
+verdict scan [expr {[llength $plain] || !$scan}] [expr {[llength $plain] ? [join [lrange $plain 0 9] "; "] : "$scan scan flops and $spares spare flops, no other flop outside the reset synchronizers"}]
 
 if {$failures} {
   utl::error FLW 120 "$failures floorplan or scan checks failed"

@@ -97,9 +97,27 @@ set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -g
 if {$mode eq "func"} {
   lappend checks -unconstrained_endpoints
 }
+# The spare flops (spare_*) have their clock pins tied low. A warning is passed over only
+# when every pin that it lists is a spare's and their number is the one that it gives.
 set report [report_of [list check_setup -verbose {*}$checks]]
+set sections {}
 foreach line [split [string trim $report] "\n"] {
-  if {$line ne ""} {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s+(\S+)$} $line -> item] && [llength $sections]} {
+    set section [lindex $sections end]
+    lset sections end [lappend section $item]
+  } else {
+    lappend sections [list $line]
+  }
+}
+foreach section $sections {
+  set pins [lrange $section 1 end]
+  set spares [lsearch -all -regexp $pins {^spare_[^/]+/[^/]+$}]
+  if {[regexp {^Warning: There (are|is) (\d+) } [lindex $section 0] -> verb count]
+      && $count > 0 && $count == [llength $pins] && [llength $spares] == $count} {
+    continue
+  }
+  foreach line $section {
     lappend problems "constraints: $line"
   }
 }
@@ -122,9 +140,12 @@ foreach check {setup hold} value [list $setup $hold] {
   }
 }
 
-# Registers without a clock
+# Registers without a clock, the spares left out
 set unclocked 0
+set registers 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} continue
+  incr registers
   if {[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] eq "NULL"} {
     incr unclocked
   }
@@ -150,7 +171,7 @@ puts [format "RESULT %-5s %-4s setup WNS %8.3f ps, hold WNS %7.3f ps (%s)" $mode
   $hold $reference]
 puts [format "RESULT %-5s %-4s %d unloaded drivers without parasitics, %d of %d register clock pins\
   without a clock, %d unconstrained endpoints" $mode $corner $unloaded $unclocked \
-  [llength [all_registers -clock_pins]] $unconstrained]
+  $registers $unconstrained]
 foreach problem $problems {
   puts "PROBLEM $problem"
 }

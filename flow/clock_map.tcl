@@ -48,7 +48,7 @@ set leaf_wires {}
 foreach pin [all_registers -clock_pins -clock clk] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]] || [spare_sink $pin]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

@@ -15,7 +15,7 @@ foreach clock {clk pclk} {
   set sinks {}
   set slews {}
   foreach pin [all_registers -clock_pins -clock $clock] {
-    if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+    if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]] || [spare_sink $pin]} continue
     set branch [clock_branch $pin]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {![dict exists $slews $branch] || $slew > [lindex [dict get $slews $branch] 0]} {

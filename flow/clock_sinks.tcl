@@ -1,5 +1,10 @@
 # Branch and clock arrival of a register's clock pin
 
+# Spare flops (spare_*) have their clock pins tied low and are never clock sinks.
+proc spare_sink {pin} {
+  return [string match spare_* [[[sta::sta_to_db_pin $pin] getInst] getName]]
+}
+
 # Branch of a sink: the clock gate it sits behind, "macros", or "free"
 proc clock_branch {pin} {
   set iterm [sta::sta_to_db_pin $pin]

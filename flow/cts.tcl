@@ -222,7 +222,7 @@ proc branch_means {} {
   set sums {}
   foreach pin [all_registers -clock_pins -clock clk] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    if {[string match ICG* [$master getName]] || [$master isBlock] || [spare_sink $pin]} continue
     set arrivals [rise_arrivals $pin clk]
     dict lappend sums [clock_branch $pin] [tcl::mathop::+ {*}[dict get $arrivals slow]]
   }

@@ -37,11 +37,34 @@ proc read_constraints {} {
 }
 
 # Every endpoint must have a clock or a bound.
+# The spare flops have their clock pins tied low, so check_setup lists them as unclocked.
+# A warning is passed over only when every pin that it lists is a spare's (spare_*) and
+# their number is the one that it gives. Any other line fails the check.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose
   set report [string trim [utl::teeStringEnd]]
-  if {$report ne ""} {
+  set sections {}
+  foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s+(\S+)$} $line -> item] && [llength $sections]} {
+      set section [lindex $sections end]
+      lset sections end [lappend section $item]
+    } else {
+      lappend sections [list $line]
+    }
+  }
+  set kept {}
+  foreach section $sections {
+    set pins [lrange $section 1 end]
+    set spares [lsearch -all -regexp $pins {^spare_[^/]+/[^/]+$}]
+    if {[regexp {^Warning: There (are|is) (\d+) } [lindex $section 0] -> verb count]
+        && $count > 0 && $count == [llength $pins] && [llength $spares] == $count} {
+      continue
+    }
+    lappend kept {*}$section
+  }
+  if {[llength $kept]} {
     utl::error FLW 102 "check_setup is not clean"
   }
 }

@@ -34,9 +34,10 @@ proc clock_source {net} {
   return [list [[lindex [$net getBTerms] 0] getName] $branch]
 }
 
+# Spare flops (spare_*) join no chain.
 set flops {clk {} pclk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [clock_source [[$inst findITerm CLK] getNet]] clock branch
   if {$clock ni {clk pclk}} {
     utl::error FLW 130 "[$inst getName] is clocked from '$clock', neither clk nor pclk"

@@ -64,10 +64,13 @@ case $plusargs in
   *missing*|*extra*|"") fail "the chain table does not hold exactly chains 0 to 15" ;;
 esac
 
-# Every scan flop of the netlist must sit in some chain of the table.
+# Every scan flop of the netlist must sit in some chain of the table, but the spare flops
+# (spare_*), whose scan inputs are tied low, must sit in none.
+spares=$(grep -v '^#' "$table" | awk -F'\t' 'NF >= 6 && $3 ~ /^\\?spare_/ { print $3 }')
+[ -z "$spares" ] || fail "the chain table holds spare flops: $(echo "$spares" | head -3 | paste -sd' ')"
 in_table=$(grep -v '^#' "$table" | awk -F'\t' 'NF >= 6' | wc -l)
-in_netlist=$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist")
-[ "$in_table" -eq "$in_netlist" ] || fail "the netlist has $in_netlist scan flops and the chain table $in_table"
+in_netlist=$(grep -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" | grep -cvE '^ *[^ ]+ \\?spare_')
+[ "$in_table" -eq "$in_netlist" ] || fail "the netlist has $in_netlist scan flops besides the spares and the chain table $in_table"
 
 # Build
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
