@@ -6,7 +6,8 @@ through it: ordinary operation, limits with errors and mode changes, and the bud
 Findings R1 to R10 came from the first review and R11 to R15 from a second review of
 the fixed plan. E1 to E5 came from the review of version 1.1's change, the ``ALERT_BIN``
 register made as an ECO on release 1.0 (the plan, section Version 1.1: ALERT_BIN as an
-ECO). The plan and the interface description were fixed where a fix is given.
+ECO), and P1 to P4 from the review of version 1.2 (the plan, section Version 1.2: area and
+power recovery). The plan and the interface description were fixed where a fix is given.
 A test marked "planned" does not exist yet. The results of each run are in the
 README and in runs/. Bench runs are runs of the top-level
 testbench (``+test=NAME``).
@@ -226,3 +227,41 @@ testbench (``+test=NAME``).
      - The ECO writes its own chain table with the new flops in place.
      - ``scan_shift`` step of the ECO's sign-off on the ECO's netlist and table, through
        all 16 chains (run r11)
+   * - P1
+     - Spare scan flops placed before stitching stop the stitch stage (a tied clock traces
+       to a tie cell, FLW-130), or join a chain with scan enable tied low and break shift,
+       or stop the tree builder when they carry don't-touch.
+     - high
+     - Spares are placed after the clock tree, named ``spare_``, with every input tied and
+       no don't-touch on the flops. The stitch stage, the clock reports and the scan shift
+       step skip them by name, and the chain table's read-back fails on a spare in a chain.
+     - planned: the ``scan_shift`` step of version 1.2's sign-off through all 16 chains, and
+       the ``chains`` step of the read-back of its views (no spare in the chain table)
+   * - P2
+     - Goals fixed before the breakdown cannot be met: 70.0 mW would ask the logic for 14.5%
+       of its power, while the hold and repair buffers are worth about 0.05 mW.
+     - high
+     - The goals follow the breakdown (run r14) and each method's trial at the clock-tree
+       stage, with the derivation in the plan, section Version 1.2: area and power
+       recovery.
+     - planned: the plan's estimate table against version 1.2's run record, method by
+       method
+   * - P3
+     - Version 1.2 changes stage scripts that rerun release 1.0's stages and the ECO, whose
+       bound on rerouted nets has 9 nets of headroom.
+     - medium
+     - Version 1.2's choices are settings of its own build, and release 1.0's settings
+       give the old commands. ``make signoff`` compares the routed databases of releases
+       1.0 and 1.1 with their recorded SHA-256.
+     - the stitch and clock-tree stages with release 1.0's settings rebuilt run r13's
+       databases byte for byte (run r14); planned: ``released-check`` in ``make signoff``
+       from a fresh clone
+   * - P4
+     - Version 1.2 is a new layout, so the chip takes a full view set and regenerates its
+       scan patterns.
+     - medium
+     - The chain table becomes a view, and the integration notes list what changes for the
+       chip between 1.1 and 1.2.
+     - planned: the read-back of version 1.2's views with the chain table among them
+       (``flow/check_chains.py``), and sign-off's ``[frozen]`` check of ports, pins, pin
+       order and outline against version 1.1
