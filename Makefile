@@ -362,14 +362,18 @@ clean-flow:
 # is its own, so that it runs beside release 1.0's build, and fixed, so that its runs
 # repeat.
 #
-# Hold margin (ps): 15 as in release 1.0 until version 1.2's own drift is measured.
+# Hold margin (ps). In version 1.2's first build (run r15, margin 15), the endpoints that
+# repair left within 5 ps of the margin came out at most 5.7 ps below the global-route
+# estimate once extracted (make v1_2-hold-drift), against 7 ps in release 1.0, since the
+# kit's hold buffers load their nets less. So 6 ps are kept for that drift, and as in
+# release 1.0, 6 ps for the chip's flat timing and 2 ps for port paths.
 V12 := 1_2
 V12_BUILD := $(BUILD)/kandy_sse_$(V12)
 V12_CONFIG := signoff/kandy_sse_$(V12).toml
 V12_THREADS := 7
 V12_HOLD_BUFFER_AIM := 1700
 V12_MAKE := $(MAKE) VERSION=$(V12) DESIGN_BUILD=$(V12_BUILD) ORFS_WORK=$(abspath $(BUILD)/orfs_$(V12)) \
-  THREADS=$(V12_THREADS) HOLD_MARGIN=15 BUILD_SETTINGS=flow/settings_$(V12).tcl ROUTE_START=4_2_spares \
+  THREADS=$(V12_THREADS) HOLD_MARGIN=14 BUILD_SETTINGS=flow/settings_$(V12).tcl ROUTE_START=4_2_spares \
   SIGNOFF_CONFIG=$(V12_CONFIG)
 
 v1_2-%:

@@ -1221,9 +1221,13 @@ reset or by a write to the GAIN words. Each word's own enable stays in its D log
 compares version 1.2's netlist with version 1.1's synthesis, and on a trial with the gated
 synthesis it proved every register's next state and clock equal (run r14).
 
-The hold margin stays at 15 ps for the first build. Version 1.2's own drift from the
-clock-tree and global-route estimates to the extracted slack is measured on it
-(``make v1_2-hold-drift``), and the margin is derived again from that figure.
+The hold margin stayed at 15 ps for the first build (run r15). Version 1.2's own drift from
+the clock-tree and global-route estimates to the extracted slack was measured on it
+(``make v1_2-hold-drift``): at the endpoints that repair left within 5 ps of the margin,
+the extracted slack at FF came out at most 5.7 ps below the global-route estimate, against
+7 ps in release 1.0 (run r07), since one ``HB4xp67`` loads a net less than a chain of
+``BUFx2``. With 6 ps for that drift, 6 ps for the chip's flat timing and 2 ps for port paths,
+as in release 1.0, the margin is 14 ps from the second build on.
 
 Together the estimates give about 1,650 hold buffers (1,563 after the clock tree in trial
 f, and some 90 after global routing as in release 1.0), a cell area of about 7,750 um2 and
@@ -1249,8 +1253,9 @@ Spare cells
 ~~~~~~~~~~~
 
 ``flow/spares.tcl`` runs after the clock tree and before routing (``4_2_spares.odb``). It
-adds about 1% of the placed cells as spares, in groups of 20 to 30 cells spread over each
-unit's area, with each unit's share in proportion to its cells: inverters, NAND2, NOR2,
+adds about 1% of the placed cells as spares, in groups of 28 cells spread over each
+unit's area, with each unit's share in proportion to its cells and one group at least for
+every unit of 500 cells or more: inverters, NAND2, NOR2,
 AOI21, OAI21 and AO22 gates (the kit has no mux cell, and AO22 serves as one) and SDFHx1
 scan flops. Every input, clock and scan enable included, is tied low by the group's own
 ``TIELOx1``, and the outputs stay open. The names start with ``spare_``. The gates carry

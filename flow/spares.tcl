@@ -113,6 +113,15 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$l
   dict incr groups [lindex $entry 0]
 }
 
+# A unit of 500 cells or more whose share came to no group gets one anyway, so that every
+# unit of the data path has spares beside it (the censor and the stream input otherwise).
+dict for {unit points} $members {
+  if {[dict get $groups $unit] == 0 && [llength $points] >= 500} {
+    dict set groups $unit 1
+    incr wanted_groups
+  }
+}
+
 # Group points
 # A unit with several groups is cut into parts of equal cell count, each time across the
 # longer side of the part. Each group stands at the cell nearest the centre of its part,
