@@ -464,10 +464,9 @@ port_started = sum(1 for row in hold
                    if any("/" not in endpoints[name]["startpoint"] and endpoints[name]["startpoint"] != "-"
                           for name in row["endpoint_names"].split()))
 passengers = sum(1 for row in hold if row["through_logic"] == "0" and int(row["logic_loads"]) > 0)
-found = re.search(r"^set hold_margin ([\d.]+)", need("flow/setup.tcl").read_text(), re.M)
-if not found:
-    fail("no hold margin in flow/setup.tcl")
-roomy = 2 * float(found.group(1))
+if not os.environ.get("HOLD_MARGIN"):
+    fail("HOLD_MARGIN, the build's hold margin in ps, is not set")
+roomy = 2 * float(os.environ["HOLD_MARGIN"])
 surplus = [name for name, row in endpoints.items() if row["slack_ps"] != "-" and float(row["slack_ps"]) > roomy]
 surplus_buffers = sum(1 for row in hold if row["endpoint_names"].split()
                       and all(name in surplus for name in row["endpoint_names"].split()))
@@ -560,7 +559,8 @@ out["repair"] = "\n".join(lines)
 
 group_names = {"clock": "clock network", "register": "registers", "logic": "combinational logic",
                "hold": "hold buffers", "repair_design": "repair_design buffers", "repair_setup": "setup repair cells",
-               "port_buffer": "port buffers", "tie": "tie cells", "macro": "macros"}
+               "port_buffer": "port buffers", "tie": "tie cells", "spare_register": "spare flops",
+               "spare_logic": "spare gates and ties", "macro": "macros"}
 sums = defaultdict(lambda: [0.0, 0.0, 0.0])
 counts = Counter()
 for name, row in cells.items():
@@ -577,8 +577,10 @@ lines.append(text_table(["group", "cells", "internal", "switching", "leakage", "
                         ["", "d", ".3f", ".3f", ".3f", ".3f"]))
 macro_mw = limits.get("power", {}).get("macro_mw", {})
 allowance = sum(macro_mw.get(row["master"], 0.0) for row in cells.values() if row["role"] == "macro")
-combinational = sum(sum(sums[role]) for role in ("logic", "hold", "repair_design", "repair_setup", "port_buffer", "tie"))
-checks = [("clock_power_mw", sum(sums["clock"])), ("sequential_power_mw", sum(sums["register"])),
+combinational = sum(sum(sums[role]) for role in ("logic", "hold", "repair_design", "repair_setup", "port_buffer", "tie",
+                                                   "spare_logic"))
+checks = [("clock_power_mw", sum(sums["clock"])),
+          ("sequential_power_mw", sum(sums["register"]) + sum(sums["spare_register"])),
           ("combinational_power_mw", combinational), ("macro_power_mw", sum(sums["macro"]) + allowance),
           ("internal_power_mw", total[0]), ("switching_power_mw", total[1]), ("leakage_power_mw", total[2]),
           ("power_mw", total[3] + allowance)]

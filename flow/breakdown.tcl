@@ -30,8 +30,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics
-# Every driver must have extracted parasitics, except input ports that drive nothing. Any
-# other gap means that the SPEF belongs to another layout.
+# Every driver must have extracted parasitics, except input ports that drive nothing and
+# the spare cells' open outputs. Any other gap means that the SPEF belongs to another layout.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [split [utl::teeStringEnd] "\n"]
@@ -41,6 +41,8 @@ foreach line [lrange $annotation 1 end] {
   if {$name eq "" || [string match Found* $name]} continue
   set port [$block findBTerm $name]
   if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} continue
+  set pin [$block findITerm $name]
+  if {[string match spare_* $name] && $pin ne "NULL" && [$pin getNet] eq "NULL"} continue
   lappend unannotated $name
 }
 if {[llength $unannotated]} {
@@ -157,6 +159,9 @@ proc cell_role {inst} {
   }
   if {[dict exists $::clock_cells $inst]} {
     return clock
+  }
+  if {[string match spare_* $name]} {
+    return [expr {[function_class $master] eq "flop" ? "spare_register" : "spare_logic"}]
   }
   switch -- [function_class $master] {
     flop { return register }
