@@ -10,7 +10,7 @@ What was built (commit 16bf15b)
 
 ``make v1_2-route``, ``make v1_2-gds v1_2-views`` and ``flow/signoff.sh`` with
 ``signoff/kandy_sse_1_2.toml`` and ``SIGNOFF_RECORD=1``, with 7 threads, in an empty
-build folder. The source is version 1.1's patched copy with ``v1_2/gain_clock_gate.patch``,
+build folder, then ``signoff run signoff/kandy_sse_1_2.toml --release``. The source is version 1.1's patched copy with ``v1_2/gain_clock_gate.patch``,
 synthesised on its own (8,640.8 um2 against 8,650.9 for version 1.1's synthesis). The
 settings are those of ``flow/settings_1_2.tcl``: chains ordered by clock branch, leaf
 clusters of up to 20 registers within 30 um, the kit's hold buffers for hold repair,
@@ -29,6 +29,7 @@ From the logs::
    5_route   [INFO FLW-0050] 0 routing violations
    signoff   SIGNOFF PASS kandy_sse_1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    project   0 of 10 sign-off steps failed
+   release   SIGNOFF PASS kandy_sse_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every hold buffer is an ``HB4xp67``, the kit's slowest: hold repair took the cell with the
 most delay for its area. The clock tree holds 403 buffers (377 ``BUFx12``, 26 ``BUFx24``)
