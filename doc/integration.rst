@@ -8,7 +8,7 @@ It is supplied through M9 straps, and the chip's front-end buses cross it on eve
 track.
 
 Every measured figure on this page comes from run r09, the release run of version 1.0,
-except in the section Version 1.1.
+except in the sections Version 1.1 and Version 1.2.
 
 Placement
 ---------
@@ -401,3 +401,48 @@ Sign-off of run r13 passed every check, the ECO's own bounds among them (0 cells
 passed again with the release bars. A chip built around release 1.0's views can take
 version 1.1's in their place. Its timing must be run again with the new Liberty, netlist
 and SPEF, and its scan patterns regenerated for the longer chains.
+
+Version 1.2
+-----------
+
+Version 1.2 implements version 1.1's function again as a new layout, for less area and
+power, with spare cells for later metal-only fixes (the plan, section Version 1.2: area and
+power recovery). The register map is version 1.1's, and ``ID`` still reads version 2. The
+outline, the pins and their order are version 1.1's, as sign-off's ``[frozen]`` check
+confirms against version 1.1's routed database. The supply pins and the obstructions of
+run r16's abstract equal version 1.1's line for line, and the reserved M7 tracks stay
+empty. Everything inside is new, so the chip must
+take the full set of version 1.2's views (GDS, abstract, netlist, Liberty, SPEF and SDC for
+each corner and mode, the clock arrival file and the chain table) and time the block again.
+The figures below come from run r16 (commit 746e773).
+
+* The chains were stitched again, by clock branch and placement. There are still 16 chains,
+  15 on ``clk`` of 431 or 430 flops and one on ``pclk`` of 53, 6,516 flops in all, each
+  ending on a flop of the free clock. Every chain's order is new, so the chip regenerates
+  its scan patterns from version 1.2's chain table (``kandy_sse_scan_chains.tsv``, now one
+  of the views, with the same columns as before).
+* The gain table's 352 registers sit behind a fourth clock gate in the register file,
+  forced open by ``scan_en`` like the other three. Nothing changes at the ports.
+* Clock insertion is lower: the mean ``clk`` arrival that the port budgets count from is
+  247.3 ps at SS and 153.6 ps at FF (269.4 and 167.3 ps in version 1.1). A chip
+  balanced to version 1.1's arrival must move its launch and capture clocks for the block's
+  ports by the difference. ``pclk`` is unchanged within 0.3 ps.
+* Worst slack in sign-off: setup +37.9 ps at SS in ``func`` (+723.9 ps in ``shift``),
+  hold +9.8 ps at FF (+20.5 ps at SS). The flow repaired hold to 14 ps on its
+  own estimates (the plan, section Version 1.2: area and power recovery).
+* Power on the workload at TT: 70.3 mW (73.2 mW in version 1.1). Worst static drop
+  1.10% on VSS.
+
+The spare cells are 616 gates and flops in 22 groups of 28, with one
+``TIELOx1`` each, spread over the units in proportion to their cells, and one group at
+least beside every unit of 500 cells or more: 9 groups in the estimator, 5 in the tracker,
+3 in the power lanes, and one each beside the accumulator, the censor, the register file,
+the report path and the stream input. A group holds 4 ``SDFHx1``, 7 inverters, 4
+NAND2, 4 NOR2, 3 AOI21, 3 OAI21, 2 AOI22 and 1 AO22 (the kit has no mux cell). Every input,
+the flops' clock and scan enable included, is tied low by the group's tie cell, and the
+outputs are open. Their names start with ``spare_`` and name the unit and group
+(``spare_u_tracker_2_nand2_1``, ``spare_u_tracker_2_tielo``). A metal-only fix disconnects
+a spare's inputs from the tie net, connects them and its output, and routes the changed
+nets. A spare flop used as a register must also be put on a leaf of its branch's clock
+tree and into a chain, and the chain table changes with it. The gates carry don't-touch in
+the database and the flops do not.

@@ -18,19 +18,19 @@ kandy_sse,wire_length_um,310380
 kandy_sse_1_2,bench_bins_per_cycle,3.9493
 kandy_sse_1_2,bench_dropped_bins,0
 kandy_sse_1_2,bench_latency_cycles,13
-kandy_sse_1_2,cell_area_um2,7739.36
+kandy_sse_1_2,cell_area_um2,7733.09
 kandy_sse_1_2,core_area_um2,18834.1
 kandy_sse_1_2,die_area_um2,19995.1
 kandy_sse_1_2,excepted_endpoints,220
 kandy_sse_1_2,exceptions,14
-kandy_sse_1_2,hold_slack_ns,0.010482
+kandy_sse_1_2,hold_slack_ns,0.009775
 kandy_sse_1_2,max_delays_ns,1
 kandy_sse_1_2,period_ns,1
-kandy_sse_1_2,power_mw,70.274
-kandy_sse_1_2,setup_slack_ns,0.036998
+kandy_sse_1_2,power_mw,70.2596
+kandy_sse_1_2,setup_slack_ns,0.037896
 kandy_sse_1_2,synth_cells,54476
 kandy_sse_1_2,timed_endpoints,27492
-kandy_sse_1_2,wire_length_um,316932
+kandy_sse_1_2,wire_length_um,316914
 kandy_sse_alert_bin,bench_bins_per_cycle,3.9493
 kandy_sse_alert_bin,bench_dropped_bins,0
 kandy_sse_alert_bin,bench_latency_cycles,13
