@@ -1,6 +1,68 @@
 Kandy-SSE releases
 ==================
 
+Version 1.2
+-----------
+
+Version 1.2 implements version 1.1's function again as a new layout, with less area and
+power and about 1% of spare cells (the plan, section Version 1.2: area and power
+recovery). Its source is version 1.1's patched copy with ``v1_2/gain_clock_gate.patch``,
+which puts the gain table behind a clock gate, and its build takes settings of its own
+(``flow/settings_1_2.tcl``, and the hold margin and thread count in the Makefile): chains
+ordered by clock branch, leaf clusters of up to 20 registers within 30 um, the kit's hold
+buffers for hold repair, a hold margin of 14 ps from its own measured drift, and the spare
+cells after the clock tree.
+
+.. figure:: ../runs/r16_layout.png
+   :width: 500
+
+   Run r16: version 1.2's routed layout, signal layers in colour, clock nets in yellow.
+
+Version 1.2 is signed off from its own build at commit 746e773 by run r16:
+``flow/signoff.sh`` gave ``SIGNOFF PASS kandy_sse_1_2: 29 passed`` with all 10 project steps passing, and ``signoff run
+signoff/kandy_sse_1_2.toml --release`` gave ``SIGNOFF PASS kandy_sse_1_2: 30 passed``. Equivalence with version
+1.1's synthesis, the bench and gate simulation, timing in both modes, DRC and LVS, the
+read-back of the views with the chain table, and sign-off's ``[frozen]`` check (ports, pins,
+pin order and outline of version 1.1) all passed, and so did the goals that the plan set
+from run r14's breakdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - version 1.2, run r16
+     - version 1.1, run r13
+   * - power on the workload at TT
+     - at most 72.0 mW
+     - 70.26 mW
+     - 73.25 mW
+   * - cell area
+     - at most 7,800 um2
+     - 7,733.1 um2
+     - 7,861.8 um2
+   * - setup slack at SS
+     - at least +10 ps
+     - +37.9 ps
+     - +24.3 ps
+   * - hold buffers
+     - at most 1,700
+     - 1,291
+     - 3,419
+
+Run r15 built the same version with a hold margin of 15 ps and spares by share alone, and
+passed sign-off and the release bars as well (70.27 mW, 7,739.4 um2, +37.0 ps, 1,430 hold
+buffers). Its drift gave the margin of 14 ps.
+
+Version 1.2 is not released yet. ``make signoff`` and ``make release`` as one command from a
+fresh clone, which build all three versions and compare releases 1.0 and 1.1 with their
+recorded checksums, have not been run with version 1.2 in them. Run r17 rebuilt
+release 1.0 and the ECO from a fresh clone of commit 6a3deaa and compared their routed
+databases: both equal their recorded SHA-256 (``make released-check``).
+
+What changes for the chip between versions 1.1 and 1.2 is in the integration notes,
+section Version 1.2.
+
 Version 1.1
 -----------
 
@@ -52,44 +114,6 @@ them as plain inputs.
 
 What changed for the chip, with run r13's figures, is in the integration notes, section
 Version 1.1.
-
-Checkout
-~~~~~~~~
-
-One checkout holds both versions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - folder
-     - contents
-   * - ``rtl/``
-     - SystemVerilog of release 1.0, one module per file, top ``kandy_sse``
-   * - ``eco/alert_bin/``
-     - version 1.1's RTL, model and bench patches, the patch logic mapped into the routed
-       block, deliberate bugs for the bench, and the design file of the patched copy
-   * - ``model/``
-     - reference model (``kandy_model_pkg``) used by the testbench
-   * - ``tb/``
-     - self-checking testbench, the register-file model, and a clock-gate model for the
-       project's own simulations
-   * - ``tests/``
-     - the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan
-       shift, version 1.1's deliberate bugs)
-   * - ``constraints/``
-     - SDC for the ``func`` and ``shift`` modes
-   * - ``flow/``
-     - ORFS synthesis settings, the project's OpenROAD stages, the ECO stage and its
-       reroute steps, the hand-off views and their checks
-   * - ``signoff/``
-     - sign-off configurations of release 1.0 and version 1.1, the specification's locked
-       limits, the pending list
-   * - ``doc/``
-     - the plan (specification), the interface description, the design review, the
-       integration notes, the release notes
-   * - ``runs/``
-     - run table and records, with layout pictures, and sign-off's figure record
 
 Open or estimated
 ~~~~~~~~~~~~~~~~~
@@ -200,3 +224,46 @@ Not checked
 * Equivalence with ``scan_en`` = 1.
 * A chip-level route on the abstract, the chip's flat timing, noise and glitch analysis,
   and a typical-corner view.
+
+Checkout
+--------
+
+One checkout holds the three versions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - SystemVerilog of release 1.0, one module per file, top ``kandy_sse``
+   * - ``eco/alert_bin/``
+     - version 1.1's RTL, model and bench patches, the patch logic mapped into the routed
+       block, deliberate bugs for the bench, and the design file of the patched copy
+   * - ``v1_2/``
+     - version 1.2's RTL patch on version 1.1's copy (the gain table's clock gate) and
+       the design file of its source
+   * - ``model/``
+     - reference model (``kandy_model_pkg``) used by the testbench
+   * - ``tb/``
+     - self-checking testbench, the register-file model, a clock-gate model for the
+       project's own simulations, and the pending list
+   * - ``tests/``
+     - the project's own simulations (REF_BINS 12 and 24, four-state reset check, scan
+       shift, version 1.1's deliberate bugs)
+   * - ``constraints/``
+     - SDC for the ``func`` and ``shift`` modes
+   * - ``flow/``
+     - ORFS synthesis settings, the project's OpenROAD stages shared by all versions,
+       version 1.2's build settings, the spare cells, the ECO stage and its reroute steps,
+       the breakdown of a routed build, the hand-off views and their checks
+   * - ``signoff/``
+     - sign-off configurations of release 1.0, version 1.1 and version 1.2, and the
+       specification's locked limits
+   * - ``doc/``
+     - the plan (specification), the interface description, the design review, the
+       integration notes, the release notes
+   * - ``runs/``
+     - run table and records, with layout pictures, sign-off's figure record, and the
+       recorded SHA-256 of releases 1.0 and 1.1's routed databases
