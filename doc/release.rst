@@ -19,9 +19,9 @@ cells after the clock tree.
    Run r16: version 1.2's routed layout, signal layers in colour, clock nets in yellow.
 
 Version 1.2 is signed off from its own build at commit 746e773 by run r16:
-``flow/signoff.sh`` gave ``SIGNOFF PASS kandy_sse_1_2: 29 passed`` with all 10 project steps passing, and ``signoff run
-signoff/kandy_sse_1_2.toml --release`` gave ``SIGNOFF PASS kandy_sse_1_2: 30 passed``. Equivalence with version
-1.1's synthesis, the bench and gate simulation, timing in both modes, DRC and LVS, the
+``flow/signoff.sh`` gave ``SIGNOFF PASS kandy_sse_1_2: 29 passed`` with all 10 project
+steps passing, and ``signoff run signoff/kandy_sse_1_2.toml --release`` gave ``SIGNOFF PASS
+kandy_sse_1_2: 30 passed``. Equivalence with version 1.1's synthesis, the bench and gate simulation, timing in both modes, DRC and LVS, the
 read-back of the views with the chain table, and sign-off's ``[frozen]`` check (ports, pins,
 pin order and outline of version 1.1) all passed, and so did the goals that the plan set
 from run r14's breakdown:
@@ -60,8 +60,20 @@ recorded checksums, have not been run with version 1.2 in them. Run r17 rebuilt
 release 1.0 and the ECO from a fresh clone of commit 6a3deaa and compared their routed
 databases: both equal their recorded SHA-256 (``make released-check``).
 
-What changes for the chip between versions 1.1 and 1.2 is in the integration notes,
-section Version 1.2.
+Its views are in ``build/kandy_sse_1_2/views``, built by the same rules as before, with
+the scan chain table (``kandy_sse_scan_chains.tsv``) among them. What changes for the chip
+between versions 1.1 and 1.2 is in the integration notes, section Version 1.2.
+
+Open or estimated
+~~~~~~~~~~~~~~~~~
+
+* The registers' clock arrivals spread over 41 ps at SS and 29 ps at FF in run r16, past
+  the plan's 30 and 25 ps, since the leaf clusters are wider and the tracker's branch
+  comes 10 ps after the free registers. Sign-off's clock, port skew and hold checks pass.
+* The spares take 1.13% of the cells, since every unit of 500 cells or more has a group.
+* Only the gain table was put behind a new clock gate. The accumulator, censor and power
+  pipelines would save about 0.1 mW each but have no enable in the RTL.
+* The power figures rest on the macros' typical view, as in the earlier versions.
 
 Version 1.1
 -----------
