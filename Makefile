@@ -200,8 +200,8 @@ early:
 # Sign-off: every stage to GDS and the views of release 1.0, the ECO and version 1.2,
 # then the signoff command and the project's own scripts on each. Release 1.0 with the
 # ECO and version 1.2 are built side by side, after the ECO's synthesis, which both
-# read. Since the stage scripts are shared, the routed databases of releases 1.0 and 1.1
-# must equal their recorded checksums. Every sign-off runs even if another fails, and
+# read. Since the stage scripts are shared, the routed databases of releases 1.0, 1.1
+# and 1.2 must equal their recorded checksums. Every sign-off runs even if another fails, and
 # the summaries are written to reports/signoff_summary.txt in each build folder.
 RELEASED := runs/released_databases.sha256
 .PHONY: released-builds released-check

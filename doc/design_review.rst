@@ -236,9 +236,9 @@ testbench (``+test=NAME``).
        no don't-touch on the flops. The stitch stage, the clock reports and the scan shift
        step skip them by name, and the chain table's read-back fails on a spare in a chain.
      - the ``scan_shift`` step of version 1.2's sign-off through all 16 chains (6,516 flops,
-       runs r15 and r16) and the ``chains`` step of the read-back of its views (88 spare
-       flops outside the chain table, run r16); both scripts fail on a chain table that
-       names a spare
+       runs r15, r16 and r18) and the ``chains`` step of the read-back of its views (88
+       spare flops outside the chain table, runs r16 and r18); both scripts fail on a chain
+       table that names a spare
    * - P2
      - Goals fixed before the breakdown cannot be met: 70.0 mW would ask the logic for 14.5%
        of its power, while the hold and repair buffers are worth about 0.05 mW.
@@ -247,7 +247,8 @@ testbench (``+test=NAME``).
        stage, with the derivation in the plan, section Version 1.2: area and power
        recovery.
      - the plan's estimate table against run r15's record, method by method, and every
-       goal met in runs r15 and r16 (70.26 mW, 7,733.1 um2, +37.9 ps, 1,291 hold buffers)
+       goal met in runs r15, r16 and r18 (70.26 mW, 7,733.1 um2, +37.9 ps, 1,291 hold
+       buffers; sign-off's ``goals`` check 9 of 9 in run r18)
    * - P3
      - Version 1.2 changes stage scripts that rerun release 1.0's stages and the ECO, whose
        bound on rerouted nets has 9 nets of headroom.
@@ -257,7 +258,9 @@ testbench (``+test=NAME``).
        1.0 and 1.1 with their recorded SHA-256.
      - the stitch and clock-tree stages with release 1.0's settings rebuilt run r13's
        databases byte for byte (run r14); ``make released-check`` after release 1.0 and
-       the ECO were rebuilt from a fresh clone (run r17: both equal)
+       the ECO were rebuilt from a fresh clone (run r17: both equal), and within ``make
+       release`` on a fresh clone with version 1.2 built beside them (run r18: both equal;
+       it failed, as it should, on a swapped database)
    * - P4
      - Version 1.2 is a new layout, so the chip takes a full view set and regenerates its
        scan patterns.
@@ -266,4 +269,4 @@ testbench (``+test=NAME``).
        chip between 1.1 and 1.2.
      - the read-back of version 1.2's views with the chain table among them
        (``flow/check_chains.py``) and sign-off's ``[frozen]`` check of ports, pins, pin
-       order and outline against version 1.1, both passed in runs r15 and r16
+       order and outline against version 1.1, both passed in runs r15, r16 and r18

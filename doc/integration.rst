@@ -414,7 +414,8 @@ run r16's abstract equal version 1.1's line for line, and the reserved M7 tracks
 empty. Everything inside is new, so the chip must
 take the full set of version 1.2's views (GDS, abstract, netlist, Liberty, SPEF and SDC for
 each corner and mode, the clock arrival file and the chain table) and time the block again.
-The figures below come from run r16 (commit 746e773).
+The figures below come from run r16 (commit 746e773). The release, run r18 (commit 1e41110),
+rebuilt the same routed database byte for byte.
 
 * The chains were stitched again, by clock branch and placement. There are still 16 chains,
   15 on ``clk`` of 431 or 430 flops and one on ``pclk`` of 53, 6,516 flops in all, each

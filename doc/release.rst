@@ -54,11 +54,14 @@ Run r15 built the same version with a hold margin of 15 ps and spares by share a
 passed sign-off and the release bars as well (70.27 mW, 7,739.4 um2, +37.0 ps, 1,430 hold
 buffers). Its drift gave the margin of 14 ps.
 
-Version 1.2 is not released yet. ``make signoff`` and ``make release`` as one command from a
-fresh clone, which build all three versions and compare releases 1.0 and 1.1 with their
-recorded checksums, have not been run with version 1.2 in them. Run r17 rebuilt
-release 1.0 and the ECO from a fresh clone of commit 6a3deaa and compared their routed
-databases: both equal their recorded SHA-256 (``make released-check``).
+Version 1.2 is released by run r18: ``make release`` on a fresh clone of commit 1e41110
+with an empty build folder built releases 1.0 and 1.1 and version 1.2, found the routed
+databases of 1.0 and 1.1 equal to their recorded SHA-256 (``make released-check``),
+passed all 10 project steps on each of the three, and gave ``SIGNOFF PASS kandy_sse_1_2:
+30 passed`` with the release bars (and ``SIGNOFF PASS`` for releases 1.0 and 1.1 with
+theirs). It took 162 minutes on 15 cores. Version 1.2's routed database equals run r16's
+byte for byte, so the figures above stand for the release, and its SHA-256 is now in
+``runs/released_databases.sha256`` beside the other two.
 
 Its views are in ``build/kandy_sse_1_2/views``, built by the same rules as before, with
 the scan chain table (``kandy_sse_scan_chains.tsv``) among them. What changes for the chip
@@ -278,4 +281,4 @@ One checkout holds the three versions.
        integration notes, the release notes
    * - ``runs/``
      - run table and records, with layout pictures, sign-off's figure record, and the
-       recorded SHA-256 of releases 1.0 and 1.1's routed databases
+       recorded SHA-256 of the three versions' routed databases

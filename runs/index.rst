@@ -202,11 +202,24 @@ Cells are placed standard cells without taps, fill and macros.
      - 0
      - 9,632
      - 57,240 routed
+   * - r18
+     - 1e41110; fresh clone
+     - 12
+     - ``make release``: releases 1.0 and 1.1 equal to their SHA-256, version 1.2's
+       routed database equal to run r16's; all three SIGNOFF PASS with every project
+       step and the release bars; version 1.2 released
+     - as r16 (1.2)
+     - as r16 (1.2)
+     - as r16 (1.2)
+     - 0
+     - 0
+     - 9,503 (1.2)
+     - 55,467 routed (1.2)
 
 Records: ``r01_sizing.rst`` (choice of REF_BINS), ``r02_place.rst`` (first placed run at the
 chosen size), ``r03_bench.rst`` (testbench, mutants and coverage), ``r04_route.rst`` (first routed
 block and full sign-off run), ``r05_signoff.rst`` (power grid, hold margin, M7, the first clean
 ``make signoff``, runs r05 and r06), ``r07_signoff.rst`` (the fully clean ``make signoff``,
 the last mutant, sign-off's DRC on more windows), ``r08_closure.rst`` (clock tree, hold margin
-and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt), ``r13_eco.rst`` (version 1.1 signed off and released), ``r14_breakdown.rst`` (version 1.1's routed block taken apart before version 1.2, and the trials of each method at the clock-tree stage), ``r15_v1_2.rst`` (version 1.2's first build, signed off), ``r16_v1_2.rst`` (version 1.2 with its own hold margin, its build of record), ``r17_released.rst`` (releases 1.0 and 1.1 rebuilt with version 1.2's scripts). From r05 on the area is the flow's design area (standard
+and routing-layer ranges), ``r09_release.rst`` (release 1.0), ``r10_rehearsal.rst`` (the ECO's reroute, rehearsed on release 1.0), ``r11_eco.rst`` (version 1.1 as an ECO), ``r12_eco.rst`` (a reroute with kept nets held, withdrawn; the cause of the ECO's clock arrival shift; release 1.0 rebuilt), ``r13_eco.rst`` (version 1.1 signed off and released), ``r14_breakdown.rst`` (version 1.1's routed block taken apart before version 1.2, and the trials of each method at the clock-tree stage), ``r15_v1_2.rst`` (version 1.2's first build, signed off), ``r16_v1_2.rst`` (version 1.2 with its own hold margin, its build of record), ``r17_released.rst`` (releases 1.0 and 1.1 rebuilt with version 1.2's scripts), ``r18_release.rst`` (one ``make release`` for the three versions; version 1.2 released). From r05 on the area is the flow's design area (standard
 cells, taps and macros, without fill) after repair.

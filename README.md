@@ -16,17 +16,20 @@ Routed layout of version 1.2 (run r16), signal layers in colour, clock nets in y
 
 - **Release 1.0** is released and signed off. Run r09 built it from a fresh clone of commit
   e99eed1, and `make release` gave `SIGNOFF PASS kandy_sse: 29 passed` with the release bars.
+  Runs r17 and r18 rebuilt it with version 1.2's scripts, equal to its recorded SHA-256.
 - **Version 1.1** adds the `ALERT_BIN` register as a functional ECO on release 1.0's routed
   database, and is signed off and released. In run r13 (commits 3dae5a7 and 846193d) it gave
-  `SIGNOFF PASS kandy_sse_alert_bin: 30 passed` with the release bars.
+  `SIGNOFF PASS kandy_sse_alert_bin: 30 passed` with the release bars, and so did its
+  rebuild in run r18, equal to its recorded SHA-256.
 - **Version 1.2** implements version 1.1's function again as a new layout with less area
-  and power and 1% of spare cells, in the same outline with the same pins. Its own build
-  is signed off: in run r16 (commit 746e773) it gave `SIGNOFF PASS kandy_sse_1_2: 29
-  passed`, and `signoff run --release` gave `SIGNOFF PASS kandy_sse_1_2: 30 passed`. It
-  is not released yet, since `make signoff` from a fresh clone has not been run with all
-  three versions.
+  and power and 1% of spare cells, in the same outline with the same pins. It is signed
+  off and released. In run r18, one `make release` on a fresh clone of commit 1e41110
+  built all three versions, found releases 1.0 and 1.1 equal to their recorded SHA-256,
+  passed every project step on each, and gave `SIGNOFF PASS kandy_sse_1_2: 30 passed`
+  with the release bars. Its routed database equals run r16's (commit 746e773) byte for
+  byte, and its SHA-256 is now recorded beside the other two.
 
-| target | specification | release 1.0, run r09 (commit e99eed1) | version 1.1, run r13 (commits 3dae5a7, 846193d) | version 1.2, run r16 (commit 746e773) |
+| target | specification | release 1.0, run r09 (commit e99eed1) | version 1.1, run r13 (commits 3dae5a7, 846193d) | version 1.2, runs r16 and r18 (commits 746e773, 1e41110) |
 |---|---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +24.6 ps (shift +703.2 ps; +834.2 ps with run r12's sign-off) | +24.3 ps (shift mode +833.3 ps) | +37.9 ps (shift +723.9 ps); goal at least +10 ps |
 | hold at FF (and SS) | 8 ps uncertainty | +9.2 ps (+16.9 ps at SS) | +9.5 ps (+16.7 ps at SS) | +9.8 ps (+20.5 ps at SS) |
@@ -45,8 +48,8 @@ Routed layout of version 1.2 (run r16), signal layers in colour, clock nets in y
 | scan shift | every chain | 16 chains, 6,501 flops | 16 chains, 6,516 flops, with the ECO's chain table | 16 chains, 6,516 flops, chains ordered by clock branch |
 | power on the workload at TT (estimate; version 1.2's goal at most 72.0 mW) | | 73.5 mW | 73.2 mW | 70.3 mW |
 
-Version 1.2's figures are those of its own build in run r16 (run r15, with a hold margin of
-15 ps, gave 70.27 mW, 7,739.4 um2 and +37.0 ps). Version 1.1 was signed off at commit
+Version 1.2's figures are those of run r16, whose routed database run r18 rebuilt byte for
+byte (run r15, with a hold margin of 15 ps, gave 70.27 mW, 7,739.4 um2 and +37.0 ps). Version 1.1 was signed off at commit
 846193d, with the ECO stage of commit 3dae5a7. Release
 1.0's `shift` setup figure differs between run r09's and run r12's sign-off of the same
 database. The macros' timing and power views are typical only, so paths through them and
@@ -64,18 +67,18 @@ and 24, the four-state reset check on all three sources, and for release 1.0 and
 `make signoff` builds release 1.0 under `build/` from synthesis to the GDS and the hand-off
 views, then version 1.1 (`make eco`: the patched copy, its synthesis, the ECO stage on that
 routed database and the GDS) and its views, and beside them version 1.2 (`make v1_2-views`,
-with its own settings and 7 threads). It compares the routed databases of releases 1.0 and
-1.1 with their recorded SHA-256 (`runs/released_databases.sha256`), since the stage scripts
-are shared. On each build it runs `flow/signoff.sh`, which is `signoff run` with every
+with its own settings and 7 threads). It compares the routed databases of all three with
+their recorded SHA-256 (`runs/released_databases.sha256`), since the stage scripts are
+shared. On each build it runs `flow/signoff.sh`, which is `signoff run` with every
 check of `signoff/kandy_sse.toml`, `signoff/kandy_sse_alert_bin.toml` or
 `signoff/kandy_sse_1_2.toml`, followed by the project's own steps (scan shift with the
 build's chain table, four-state reset on the build's sources, reserved M7 tracks, SLVT
 share, floorplan targets, clock figures and map, the clock-path slew guard, the coupling run
 and the read-back of the views, with the chain table from version 1.2 on; version 1.2's step
 also holds its hold buffers to 1,700). These steps, placement after the global stage,
-routing and the ECO run only in `make signoff`, which takes hours. `make release` adds
-`signoff run --release` for all three versions. Version
-1.1's deliberate bugs (`tests/run_eco_mutants.sh`, about 4 minutes) are run by hand.
+routing and the ECO run only in `make signoff`. `make release` adds `signoff run
+--release` for all three versions; from a fresh clone it took 162 minutes on 15 cores (run
+r18). Version 1.1's deliberate bugs (`tests/run_eco_mutants.sh`, about 4 minutes) are run by hand.
 
 Summaries go to `reports/signoff_summary.txt` and views to `views/` in `build/kandy_sse`,
 `build/kandy_sse_alert_bin` and `build/kandy_sse_1_2`. Each stage reruns only when the
@@ -93,11 +96,9 @@ Verilog, KLayout, Python 3 and Make.
 
 ## Open items
 
-The pending list (`tb/pending`) is empty. Version 1.2 is signed off from its own build
-only: `make signoff` and `make release` from a fresh clone, with all three versions and the
-checksums of releases 1.0 and 1.1, are still to be run. Run r17 rebuilt releases 1.0 and
-1.1 from a fresh clone of commit 6a3deaa, and both routed databases equal their recorded
-SHA-256. These limits remain, and the release notes give their figures:
+The pending list (`tb/pending`) is empty. `make release` from a fresh clone of commit
+1e41110 passed for all three versions in 162 minutes (run r18). These limits remain, and
+the release notes give their figures:
 
 - The register-file macros have a typical view only, and their GDS cells are empty.
 - Sign-off's DRC covers a sample of 44 of the die's 216 windows, and its LVS traces metal
