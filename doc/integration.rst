@@ -179,19 +179,21 @@ a reset synchronizer, so the chip may drive them from any clock or from none. Ea
 low for at least 60 ns, alone or together, in any order and with any overlap. Inside the block
 the path from each reset pin is bounded to 1 ns and has no hold check.
 
-A reset by ``rst_n`` holds the core from at most three ``clk`` edges after the fall to the
-fifth edge after the rise (edge 1 being the first that sees ``rst_n`` high). Beats are
-ignored, ``m_axis_tvalid`` and ``radar_alert`` are low, and a report in flight is lost. The
-APB side refuses, with ``pslverr`` high and ``prdata`` 0, every transfer that it takes
-before the fifth ``pclk`` edge after the rise, and a refused write changes nothing. A beat
-at ``clk`` edges 1 to 4 is ignored without a trace. An initialisation pass then writes
+A reset by ``rst_n`` shows at the core's outputs from the fifth ``clk`` edge after the fall
+at the latest (edge 1 being the first that sees ``rst_n`` low), and the core works normally
+again from the fifth edge after the rise (edge 1 being the first that sees ``rst_n`` high).
+Beats are ignored, ``m_axis_tvalid`` and ``radar_alert`` are low, and a report in flight is
+lost. The APB side refuses, with ``pslverr`` high and ``prdata`` 0, every transfer that it
+takes before the fifth ``pclk`` edge after the rise, and a refused write changes nothing. A
+beat at ``clk`` edges 1 to 4 is ignored without a trace. An initialisation pass then writes
 every bank word, so a gap that starts from edge 5 to edge 139 is dropped whole and counted.
 
-A reset by ``presetn`` holds only the APB side, from at most three ``pclk`` edges after the
-fall to the fifth edge after the rise. ``pready``, ``pslverr`` and ``prdata`` are low, a
-transfer in flight is abandoned and a held write is discarded. A transfer put on the bus
-while ``presetn`` is low waits with ``pready`` low and is taken at the fifth edge. The core,
-both streams and the alert keep running.
+A reset by ``presetn`` holds only the APB side: ``pready``, ``pslverr`` and ``prdata`` are
+low from the fifth ``pclk`` edge after the fall at the latest, and the APB side works
+normally again from the fifth edge after the rise. A transfer in flight is abandoned and a
+held write is discarded, though a write in flight that is not held may still take effect.
+A transfer put on the bus while ``presetn`` is low waits with ``pready`` low and is taken
+at the fifth edge. The core, both streams and the alert keep running.
 
 Released together, the two resets may still be seen one edge apart by their synchronizers,
 and the first transfer is then refused. Software should check ``pslverr`` and repeat a

@@ -24,7 +24,7 @@ Ports
    * - ``clk``
      - in
      -
-     - main clock, 1.0 GHz
+     - main clock, 1.0 GHz, runs continuously
    * - ``rst_n``
      - in
      -
@@ -32,7 +32,7 @@ Ports
    * - ``pclk``
      - in
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``, runs continuously
    * - ``presetn``
      - in
      -
@@ -200,13 +200,13 @@ Let ``t_e`` be the edge that samples the gap-end beat of an accepted gap.
    * - case
      - outcome
    * - gap-start beat at ``t_s`` with ``t_s - t_e >= 160`` for the previous accepted gap
-     - accepted; ``RANK``, ``OFFSET``, ``FRAMES`` and ``ALERT_LEVEL`` are copied and used for the whole gap and its pass
+     - accepted; ``RANK``, ``OFFSET``, ``FRAMES`` and ``ALERT_LEVEL`` are copied at edge ``t_s + 1``, so a write that reaches the core by edge ``t_s - 1`` is used, and the copy serves the whole gap and its pass
    * - gap-start beat at ``t_s - t_e < 160``
      - the whole gap is dropped: ``DROPPED_GAPS`` counts it, ``STATUS.GAP_DROPPED`` is set, no bin is written
    * - gap-start beat at edge ``n`` after ``rst_n`` rises, ``5 <= n < 140`` (for edges 1 to 4 see Resets)
      - dropped as above
    * - beats outside an accepted gap, or of a dropped gap
-     - ignored; the gap end of a dropped gap is ignored too
+     - ignored, except that a gap-start beat among them is judged as a new gap start; the gap end of a dropped gap is ignored too
    * - gap start inside an accepted gap that has not ended
      - not a new gap; the open gap is marked malformed
    * - accepted gap whose chains do not each bring exactly F complete frames, or that is malformed
@@ -214,17 +214,19 @@ Let ``t_e`` be the edge that samples the gap-end beat of an accepted gap.
    * - report decision of a good gap at edge ``t_e + 16`` with both report buffers occupied
      - the report is dropped: ``DROPPED_REPORTS`` counts it, ``STATUS.REPORT_DROPPED`` is set; estimates still update and the alert is still set
 
-A gap is malformed when, inside it, a frame-start beat comes before the current frame has
-128 beats, a beat without frame start follows a complete frame, the chain changes inside a
-frame, or gap end comes on a beat that is not beat 127 of a frame. A frame counts only when
-it is complete.
+A gap is malformed when the gap-start beat lacks frame start or when, inside the gap, a
+frame-start beat comes before the current frame has 128 beats, a beat without frame start
+follows a complete frame, the chain changes inside a frame, or gap end comes on a beat that
+is not beat 127 of a frame. A frame counts only when it is complete.
 
 A report buffer is occupied from the decision edge that allocates it until the edge that
 samples the handshake of its last word (``m_axis_tvalid``, ``m_axis_tready`` and
 ``m_axis_tlast`` high). A buffer freed at an edge before ``t_e + 16`` is free for the
 decision. Reports leave in the order of their gaps. A report starts streaming once its
 pass has written all 128 words. When the stream is idle and ``m_axis_tready`` has been
-high since the gap end, the first word of the report is taken at edge ``t_e + 151``.
+high since the gap end, the first word of the report is taken at edge ``t_e + 152``. When
+the last word of the report ahead of it is taken at edge ``t_e + 151`` or later, the first
+word follows that last word without an idle cycle.
 
 The pass makes all its bank accesses between edges ``t_e + 16`` and ``t_e + 150``. The
 latency of a bin, from the edge that samples its beat to the edge at which its bank
@@ -237,7 +239,8 @@ Registers
 
 Registers are 32 bits wide at word addresses; ``paddr[1:0]`` is ignored. Reserved bits
 read as 0 and ignore writes. An access to an address not listed completes with
-``pslverr`` high, reads 0 and changes nothing.
+``pslverr`` high, reads 0 and changes nothing. A write to a read-only register (access RO
+alone: ``ID`` and ``ALERT_BIN``) completes without ``pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +285,7 @@ read as 0 and ignore writes. An access to an address not listed completes with
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``ALERT`` (reads ``radar_alert``, write 1 clears it), bit 1 ``GAP_DROPPED``, bit 2 ``GAP_FLAGGED``, bit 3 ``REPORT_DROPPED``, bit 8 ``INIT_DONE`` (read only)
+     - bit 0 ``ALERT`` (reads ``radar_alert``, write 1 clears it), bit 1 ``GAP_DROPPED``, bit 2 ``GAP_FLAGGED``, bit 3 ``REPORT_DROPPED``, bit 8 ``INIT_DONE`` (read only, set at edge 140 after ``rst_n`` rises)
    * - 0x01C
      - ``DROPPED_GAPS``
      - RO, write clears
@@ -314,16 +317,22 @@ read as 0 and ignore writes. An access to an address not listed completes with
      - ``32*i + 16``
      - bits 10:0 gain in units of 1/1024; a write above 1024 stores 1024
 
-When an event and a clearing write meet in one cycle, the event wins: a ``STATUS`` bit
-stays set, and a counter cleared in the cycle of an event reads 1 afterwards.
+``DROPPED_GAPS`` and ``GAP_DROPPED`` count a dropped gap at edge ``t_s + 1``,
+``FLAGGED_GAPS`` and ``GAP_FLAGGED`` count a flagged gap at ``t_e + 1``, and ``REPORTS``,
+``DROPPED_REPORTS`` and ``REPORT_DROPPED`` count at ``t_e + 17``, the edge after the report
+decision. When an event and a clearing write take effect at the same edge, the event wins: a
+``STATUS`` bit stays set, and a counter cleared at the edge of an event reads 1 afterwards.
 
-"Held" registers are read by the tracker pass. A write to one of them that reaches the
-core while a pass is running (edges ``t_e + 16`` to the pass's last bank access) waits
-until the pass has ended, and ``pready`` waits with it. A write reaches the core at the
-first ``clk`` edge that sees its synchronized request, two or three ``clk`` edges after the
-``pclk`` edge that launched it. Reads are never held. Writes to
-the other registers take effect at once, and the datapath sees ``RANK``, ``OFFSET``,
-``FRAMES`` and ``ALERT_LEVEL`` only through the copy taken at gap start.
+A transfer reaches the core at the first ``clk`` edge that sees its synchronized request,
+three or four ``clk`` edges after the ``pclk`` edge that took it. A write takes effect at the
+edge after its reach edge, and a read returns the registers as they stand after its reach
+edge. The exceptions are a held write, below, and a clear of ``STATUS.ALERT``, which lowers
+``radar_alert`` two edges after its reach edge (section Tracker pass). "Held" registers are
+read by the tracker pass. A write to one of them that reaches the core at edges ``t_e + 15``
+to ``t_e + 148`` is performed at edge ``t_e + 150``, and ``pready`` waits with it until the
+fourth or fifth ``pclk`` edge after that edge. Reads are never held. The datapath sees
+``RANK``, ``OFFSET``, ``FRAMES`` and ``ALERT_LEVEL`` only through the copy taken at gap
+start.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -347,23 +356,23 @@ Resets
      - what it does
    * - ``rst_n`` alone
      - 60 ns
-     - resets the core and its registers; the stream input ignores beats, ``m_axis_tvalid`` and ``radar_alert`` are low, a report in flight is lost. From the fourth ``clk`` edge after ``rst_n`` falls until it rises, no bank or report buffer is read or written. The APB side refuses every transfer that it takes before the fifth ``pclk`` edge after ``rst_n`` rises (see below). After release the core runs an initialisation pass over all bank words, and a gap start counts from edge 140 on (edge 1 is the first ``clk`` edge that sees ``rst_n`` high).
+     - resets the core and its registers; the stream input ignores beats, ``m_axis_tvalid`` and ``radar_alert`` are low, a report in flight is lost. The core's outputs show the reset, and no bank or report buffer is read or written, from the fifth ``clk`` edge after ``rst_n`` falls (edge 1 being the first that sees it low) until it rises. The APB side refuses every transfer that it takes before the fifth ``pclk`` edge after ``rst_n`` rises (see below). After release the core runs an initialisation pass over all bank words, and a gap start counts from edge 140 on (edge 1 is the first ``clk`` edge that sees ``rst_n`` high).
    * - ``presetn`` alone
      - 60 ns
-     - resets only the APB side: ``pready``, ``pslverr`` and ``prdata`` are low. A transfer in flight is abandoned, and a held write is discarded. After release the APB side starts no request until it has seen the last acknowledge fall. The core keeps running.
+     - resets only the APB side: ``pready``, ``pslverr`` and ``prdata`` are low from the fifth ``pclk`` edge after ``presetn`` falls. A transfer in flight is abandoned, and a held write is discarded; a write in flight that is not held may still take effect. After release the APB side starts no request until it has seen the last acknowledge fall. The core keeps running.
    * - both
      - 60 ns each
      - both of the above, in any order and overlap
 
 Each reset is asserted asynchronously and released through a synchronizer. Inside the
 core, assertion is retimed through two more stages so that every flop enters reset on
-the same edge. The core is in reset from at most three ``clk`` edges after ``rst_n``
-falls, and works normally from edge 5 after it rises. The APB side is in reset from at
-most three ``pclk`` edges after ``presetn`` falls, and works normally from the fifth
-``pclk`` edge after it rises. The APB side learns of a core reset through the same
-kind of synchronizer on ``pclk``. A transfer that the core has already taken when
-``rst_n`` falls completes either normally or with ``pslverr``; whatever it wrote is
-cleared by the core reset.
+the same edge. The core works normally from edge 5 after ``rst_n`` rises, and the APB side
+from the fifth ``pclk`` edge after ``presetn`` rises. The APB side learns of a core reset
+through the same kind of synchronizer on ``pclk``. Every transfer in flight when ``rst_n``
+falls completes by the fifth ``pclk`` edge after the fall, normally or with ``pslverr``.
+One that the APB side takes after the fall completes with ``pslverr``, by that edge or at
+the ``pclk`` edge after the one that took it, whichever is later. Whatever a transfer wrote
+is cleared by the core reset.
 
 First transfer and first beat after a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

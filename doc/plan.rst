@@ -419,8 +419,12 @@ one fixed rule for the model and the testbench.
 ``ALERT_LEVEL`` at an accepted gap start, and the gap and its pass use only that copy.
 Because the next accepted start comes after the pass has ended, the copy never changes
 under a running pass. ``GAIN`` and ``PROCESS_NOISE`` are read by the pass itself, so a
-write to either that reaches the core between ``t_e + 16`` and the pass's last bank
-access is held until the pass has ended.
+write to either that reaches the core at edges ``t_e + 15`` to ``t_e + 148`` is held and
+performed at edge ``t_e + 150``, as the interface description gives in section Registers.
+The gap scheduler raises ``pass_busy`` at ``t_e + 15``, when it launches the pass, and
+lowers it at ``t_e + 149`` with the write-back of address 127. A write performed by
+``t_e + 15`` is in place before the first gain lookup, and one performed at ``t_e + 150``
+comes after the last use of the gain and the noise.
 
 **Flagged gap.** The pass runs for a flagged gap too. It writes back the old estimate
 and variance with a zero sum and count, sends no report and leaves the alert alone, so
@@ -650,8 +654,8 @@ Assertion and release in edges of the synchronizer's own clock:
 
 * Assertion: the clear resets the first two flops at once. The first retiming flop
   sees it at the next edge or, if the clear comes close to that edge, one edge later,
-  so the output rises after edge 2 or 3 after the fall. The domain is in reset from at
-  most three edges after the fall.
+  so the output rises after edge 2 or 3 after the fall. The synchronous resets act at
+  edge 3 or 4, so the domain's outputs show the reset from edge 5 at the latest.
 * Release: edge 1 is the first edge at which the first flop captures the high input.
   The high level moves through the other three flops at edges 2 to 4, and the domain
   works normally from edge 5.
@@ -677,8 +681,8 @@ completed with ``pslverr``.
      - at least L + 4 ns
 
 So L must be at least 39 ns. For ``presetn`` the bridge must itself enter reset, which
-takes at most three ``pclk`` edges (30 ns). The ``clk`` side enters reset within three
-edges, 3 ns in ``func`` and 30 ns in ``shift``. We set 60 ns for each reset, two ``pclk``
+it does by the fourth ``pclk`` edge (40 ns). The ``clk`` side enters reset by the fourth
+edge, 4 ns in ``func`` and 40 ns in ``shift``. We set 60 ns for each reset, two ``pclk``
 periods above the longest need, and the testbench applies the resets at that length.
 
 The core side of ``presetn`` works as follows. When the synchronized request falls
