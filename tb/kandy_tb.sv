@@ -326,10 +326,10 @@ module kandy_tb;
     return 1;
   endfunction
 
-  // The core is in reset from at most three clk edges after rst_n falls, so from edge 4 on
-  // no macro is read or written until rst_n rises. Each macro model counts the edges at
-  // which its read or write enable was not low; this process, at each falling clk edge,
-  // judges the rising edge before it.
+  // Simulation resolves the reset synchronizer early, so the core is in reset from the third
+  // clk edge after rst_n falls and no macro is read or written from edge 4 until rst_n rises.
+  // Each macro model counts the edges at which its read or write enable was not low; this
+  // process, at each falling clk edge, judges the rising edge before it.
   longint enabled_edges_seen = 0;
 
   always @(negedge clk) begin : reset_idle_monitor
@@ -370,7 +370,8 @@ module kandy_tb;
       if (core_low_edges >= 4 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during core reset");
       if (core_low_edges >= 4 && radar_alert !== 1'b0) fail("radar_alert high during core reset");
     end else if (model_live) begin
-      // With the stream idle, the first word of a report is taken at edge t_e + 151.
+      // With the stream idle, the first word of a report is taken at edge t_e + 152. The
+      // model counts this edge only after this check, so the difference here is 151.
       if (taken && report_word_index == 0 && model.have_accepted
           && model.report_words.size() == WORDS && ready_low_edge < model.last_gap_end
           && model.edge_count - model.last_gap_end != FIRST_WORD_EDGE)

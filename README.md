@@ -112,8 +112,3 @@ the release notes give their figures:
 - The free branch of `clk` spreads 26 ps at SS in release 1.0, within its 30 ps bound. In
   version 1.2, with wider leaf clusters, the registers spread over 41 ps at SS and 29 ps
   at FF, past the plan's 30 and 25 ps; sign-off's clock, skew and hold checks pass.
-- Two comments in the testbench, a locked file, still state cycle rules that the interface
-  description has since corrected: the first report word at `t_e + 151` (the check itself
-  names edge `t_e + 152`, counted one edge behind), and a core reset within three `clk`
-  edges (the design may take until the fifth edge to show it; simulation never resolves
-  the synchronizer late, so the check at edge 4 holds there).
